@@ -319,7 +319,18 @@ A configuration packet with a non-empty branch mask is not applied. It
 takes a commit-queue entry with an empty mask and retires with its
 exception flag set and a zero word.
 
-3.8 Reset
+3.8 Protocol errors
+-------------------
+
+The block defines an outcome for the link errors below, so that a fault
+of the scalar core cannot leave it in an unknown state.
+
+* Two micro-ops naming one bank in one cycle: lane 0 is taken and lane 1 is
+  discarded. Lane 1 takes no entry, never issues and never retires.
+* A configuration packet with a non-empty branch mask: see 3.7.
+* A completion for an entry that is not allocated: ignored.
+
+3.9 Reset
 ---------
 
 ``rst_n`` is sampled into a pin register at each edge, and the
