@@ -1,0 +1,176 @@
+.. ==========================================================================
+.. design_review.rst : faults found in the plan and their fixes
+.. ==========================================================================
+
+=============================
+Pearlwort-VIQ design review
+=============================
+
+1. Findings
+===========
+
+The plan was reviewed against the requirements before design work. Each
+fault was shown with a failing case and is fixed in the specification or in
+Pearlwort-VIQ interface. Rows R1 to R10 come from that review, and rows R11 to
+R14 from later work on the plan. The findings are listed below with the test
+or run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 31 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - The slot turnaround was counted one cycle short. At 16 slots the
+       workload gave about 1,882 micro-ops per 1,000 cycles with tags
+       resolving evenly over 1 to 8 cycles, and 1,333 with every tag at 8.
+     - high
+     - Replay window cut to one cycle, and a slot rewritten at the edge after
+       its grant. The resolve window is derived from DEPTH in the
+       specification, and the throughput goal raised to 1,990. R14
+       completes this fix.
+     - Workload run (``uops_per_kcycle``, sign-off goal of 1,990) and the
+       resolve8 run, which prints its own figure.
+   * - R2
+     - The bank clock gate closed once the last entry was freed, so a
+       micro-op granted in that cycle never reached its issue register and
+       the port's valid stayed high. A bank with no valid entry had no
+       clock during reset.
+     - high
+     - Grant, read and issue stages on the free-running clock. The gate is
+       enabled throughout reset.
+     - Directed runs in which a bank's last one and last two micro-ops
+       issue exactly once. Reset run with a bank idle and in mid-traffic,
+       and an access in the first cycle after reset. Four-state simulation
+       script, with no unknown control output after reset.
+   * - R3
+     - Events registered at the edge of an allocation missed the micro-ops
+       being allocated. A kill let a wrong-path micro-op retire, a resolve
+       left a stale mask bit, a completion of a source left it waiting for
+       ever, and lane 1 took lane 0's destination as ready.
+     - high
+     - At allocation the dispatch pin registers are treated as stored
+       entries for kill, resolve, replay, writeback and completion. Lane 1's
+       sources are compared with lane 0's destination.
+     - Directed runs for each same-edge case, and the counterexamples of
+       the model checks as tests.
+   * - R4
+     - A writeback during a link stall, or one or two cycles before the
+       transfer, matched no slot, and the micro-op waited for ever.
+     - high
+     - A micro-op carries a tag only if its writeback comes in the cycle
+       before the transfer or later, and the value otherwise. Allocation
+       also compares with the previous cycle's writebacks, less those
+       replayed (Pearlwort-VIQ interface, section 3.2).
+     - Directed runs with the writeback one cycle before, in the same cycle
+       as and after the transfer, and during a stall. Testbench assertion
+       on the scalar side of the link.
+   * - R5
+     - On an empty commit queue a configuration read was written and read
+       on one macro row at one edge, so the response carried the previous
+       occupant's word.
+     - medium
+     - The head-pair read takes the write data when its row is written at
+       the same edge.
+     - Directed runs of a configuration read on an empty queue, and of a
+       micro-op that retires right after allocation on an empty queue.
+   * - R6
+     - A configuration write under a branch stayed applied after a kill. A
+       lane 1 read of the register written by lane 0 in the same cycle
+       returned the old value.
+     - medium
+     - Configuration packets are never speculative. One with a non-empty
+       mask is not applied and retires with its exception flag and a zero
+       word (Pearlwort-VIQ interface, section 3.7). A lane 1 read sees lane
+       0's write.
+     - Directed runs of both cases, and of a packet with a non-empty mask.
+   * - R7
+     - The macros' Liberty states 1.345 pJ on every clock edge, about 4.8 mW
+       a macro at 900 MHz. With the required 1.2 and 2.0 mW added on top,
+       IR was computed on about 60 mW of macro power instead of 13.6 mW.
+     - high
+     - Power and IR read copies of the macro views made at run time without
+       their power tables, and the sign-off limits add the required power.
+     - Sign-off power check, whose macro power must be 13.6 mW within
+       rounding, recorded in the run record.
+   * - R8
+     - A core sized from the synthesized cell area alone reached 59% before
+       the clock tree and 62 to 70% routed, against 54%.
+     - medium
+     - Core sized as (1.15 x synthesized cell area + taps + macros) / 0.54.
+       The bump array is rechecked on that outline.
+     - The project's utilization script on the placed and the routed
+       design.
+   * - R9
+     - Port budgets count from the mean clock arrival, and sign-off holds
+       port registers within 55 ps (5% of the period) of it. Only an 80 ps
+       skew had been set, and the pin-to-register figure of the writeback
+       inputs was about 10 ps high.
+     - medium
+     - The 55 ps port-register window is a clock-tree target, and the port
+       budgets are recomputed in the specification.
+     - Sign-off clocks check at both corners, and the project's insertion
+       and skew script.
+   * - R10
+     - Four quadrant taps did not match the four bank bands in the east
+       half, so the gates could not stand at their banks' taps, and the
+       gated branches added a stage to an insertion budget of about 330 of
+       350 ps.
+     - medium
+     - Taps placed from the floorplan, two west and one in each bank band.
+       Each gate replaces a buffer level, and insertion is budgeted by
+       stage with SLVT clock buffers in reserve.
+     - The project's insertion and skew script after the tree, and the run
+       record of the first tree.
+   * - R11
+     - A killed micro-op that still completed late could mark a new
+       micro-op with the same commit index done, and wake readers of its
+       reused vd tag.
+     - high
+     - Vector units drop killed micro-ops, including one on the issue port
+       in the cycle after the kill, and complete none after that cycle. An
+       allocation overrides a completion of its index at one edge. Vector
+       units are reset with the block (Pearlwort-VIQ interface, sections
+       3.4, 3.6 and 3.9).
+     - Directed runs of a kill with a micro-op on the issue port, and of an
+       allocation and a completion of one index at one edge. Random run
+       with kills. Reset run.
+   * - R12
+     - Nothing could remove the younger micro-ops after an exception, so
+       the queue could hang.
+     - high
+     - A flush bit on the cancel link clears every slot, entry, issue stage
+       and commit-queue entry and the busy table. Retire stops after an
+       exception until the flush (Pearlwort-VIQ interface, sections 3.4 and
+       3.6).
+     - Directed runs of an exception followed by a flush with micro-ops in
+       every stage, and of a transfer right after the flush. Random run
+       with exceptions.
+   * - R13
+     - A micro-op without a vector destination left a busy bit set for
+       ever, and an unused source could wait on a stale busy bit.
+     - high
+     - Opcode bit 14 marks a written vd, and bits 13 to 11 the sources used
+       (Pearlwort-VIQ interface, sections 2.3 and 3.5).
+     - Directed runs of a micro-op without vd followed by a reader of that
+       tag, and of unused sources that name busy tags. Random run with
+       random use bits.
+   * - R14
+     - DEPTH 16 cannot sustain two micro-ops a cycle, because the slot
+       turnaround as ``disp_ready`` counts it is r + 4 cycles, not r + 3.
+     - high
+     - DEPTH set to 24. Two micro-ops a cycle need 2(r + 4) slots, so the
+       window is r ≤ DEPTH / 2 − 4, 8 at DEPTH 24. The run with every tag
+       at 8 cycles is also held to 1,990 (Pearlwort-VIQ interface, section
+       3.1).
+     - Workload and resolve8 runs, each at 1,990 or more.
+
+2. Later rows
+=============
+
+Faults found by the model checks and by later work are added to the table
+as rows.

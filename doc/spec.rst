@@ -1,0 +1,616 @@
+.. ==========================================================================
+.. spec.rst : specification of the vector issue queue
+.. ==========================================================================
+
+=============================
+Pearlwort-VIQ specification
+=============================
+
+1. Design
+=========
+
+Pearlwort-VIQ is the early-dispatch vector issue queue of a server core's
+vector coprocessor. It accepts up to two vector micro-ops a cycle from the
+scalar core's rename stage before their scalar operands resolve. It captures
+those operands from four scalar writeback broadcasts, wakes micro-ops from
+three vector completion buses, issues from four banks in age order and
+reports completion and exceptions to the scalar core in program order.
+
+A micro-op takes three resources at allocation: an entry in its bank, a slot
+in the scalar operand table and an entry in the 128-entry commit queue. It
+waits in its bank until its vector sources are ready and its slot holds the
+scalar value. The bank then grants the oldest ready entry, reads its payload
+from the bank's macros and sends it on the bank's issue port. The vector
+unit reports completion by commit-queue index, and the commit queue retires
+up to two done entries a cycle in order. Banks 0 and 1 are arithmetic, bank 2
+is permute and bank 3 is load-store.
+
+DEPTH, the number of entries in each bank and of slots in the scalar operand
+table, is 24. Every port is registered at the pin, and every output comes
+from a register. The ports, ordering rules and registers are specified in
+Pearlwort-VIQ interface, sections 2 and 3.
+
+The block is built in ASAP7 for 900 MHz at SS, 0.63 V and 100 C with 5% OCV,
+and is placed flat as one level, ``viq``, named after its top module. It
+holds ten SRAM macros and about 50,000 cells at 16 entries a bank, more at
+DEPTH 24 (section 8.1).
+
+2. Units
+========
+
+Each unit is one module in one file under ``rtl/``. The field positions and
+sizes that several units share are held in the package ``viq_pkg``. The
+units are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Module
+     - Contents
+   * - ``viq``
+     - Top level. Wiring between the units and the three completion pin
+       registers, which feed the busy table, the four banks and the commit
+       queue.
+   * - ``viq_dispatch``
+     - Dispatch pin registers, the ``disp_ready`` credit register, choice of
+       slot, bank entry and commit-queue index, the 128-bit vector busy
+       table, the initial readiness of each source, the ID and CTRL
+       registers and the commit-queue word of each entry.
+   * - ``viq_scalar_table``
+     - Writeback pin registers and their copy from the previous cycle, DEPTH
+       slots of state, kind, tag (8), value (64) and branch mask (6), four
+       tag comparators a slot, the free vector and one read multiplexer a
+       bank.
+   * - ``viq_cancel``
+     - Reset pin register and internal reset, registered replay, kill,
+       resolve and flush, sent to every slot, entry, issue stage and
+       commit-queue entry.
+   * - ``viq_issue_bank`` (four)
+     - DEPTH entries of source tags and ready bits, scalar-held bit, slot
+       index, branch mask and commit-queue index, wakeup from the three
+       completion buses, age matrix, select, the grant, read and issue
+       stages, two payload macros and the bank's clock gate.
+   * - ``viq_commit_queue``
+     - 128 entries with valid, done, exception and kind flags in flops,
+       entry words in two macros (even and odd index), in-order retire of up
+       to two entries a cycle, and the stop after an exception.
+   * - ``viq_payload_ram``
+     - Wrapper of one 32x46 register-file macro.
+   * - ``viq_cq_ram``
+     - Wrapper of one 64x64 register-file macro.
+   * - ``viq_clock_gate``
+     - Wrapper of the integrated clock-gate cell, with ``scan_en`` on its
+       test enable.
+
+2.1 Memories
+------------
+
+The ten macros are the kit's register files. Each has one read and one write
+port on one clock and is used as listed below.
+
+=====================  =====  ==============  ===================================
+Macro                  Count  Size (um)       Use
+=====================  =====  ==============  ===================================
+``fakeregfile_32x46``  8      6.08 x 16.80    Bank payload, bits 45:0 and 91:46
+``fakeregfile_64x64``  2      8.36 x 28.00    Commit-queue words, even and odd
+=====================  =====  ==============  ===================================
+
+The payload macros are addressed by entry and clocked by their bank's gated
+clock. The commit-queue macros are addressed by index / 2 and run on the
+free-running clock. A bank entry is freed only after its read address has
+been latched, and the commit queue forwards write data to a head-pair read
+of the same row, so no macro reads and writes one address at one edge.
+
+The macros have a typical Liberty view only (218 ps clock to output, 50 ps
+setup and hold). Paths through them are timed with a 10% derate, and every
+figure in this document that rests on them is marked as an estimate. That
+view also states 1.345 pJ on every clock edge, about 4.8 mW a macro at
+900 MHz, against the 1.2 mW (32x46) and 2.0 mW (64x64) required for IR
+analysis. Power and IR runs therefore read a copy of each view, made at run
+time with its power tables removed and its timing untouched, and the
+sign-off limits add the required power to each instance. All macro pins are
+on M4 on the macro's west side, and M1 to M4 are blocked over the macro.
+Simulation uses the project's own model of each macro, because the kit's
+model ORs each write into the stored word.
+
+3. Pipeline
+===========
+
+Cycles are counted as in Pearlwort-VIQ interface, section 1. An event on
+link cycle x is in its pin register from the end of x. The table below gives
+the edge at which each step of the four main paths takes effect.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 22 22
+
+   * - Edge
+     - Allocation (transfer on t)
+     - Vector wakeup (completion on c)
+     - Scalar tag (writeback on w)
+     - Cancel (kill or flush on k)
+   * - end of x
+     - dispatch pin registers
+     - completion pin registers
+     - writeback pin registers
+     - cancel pin registers
+   * - end of x + 1
+     - bank entry, slot, commit-queue entry, busy bit of a written vd and
+       both payload macros written
+     - sources set ready, oldest ready entry granted, busy bit cleared,
+       done flag set
+     - slot captures the value, entry marked scalar-held
+     - every slot, entry, issue stage and commit-queue entry under the
+       mask removed
+   * - end of x + 2
+     - earliest grant
+     - payload read address latched, scalar value read, entry freed
+     - oldest ready entry granted
+     -
+   * - end of x + 3
+     - payload read address latched
+     - issue register loaded
+     - payload read address latched
+     -
+   * - end of x + 4
+     - issue register loaded
+     -
+     - issue register loaded
+     -
+   * - on the issue port
+     - cycle t + 5
+     - cycle c + 4
+     - cycle w + 5
+     -
+
+3.1 Allocation
+--------------
+
+At allocation the micro-ops in the dispatch pin registers are treated as
+stored entries. The kill, resolve, replay and flush registered at the same
+edge apply to them. Their scalar tags are compared with the writeback pin
+registers and with the previous cycle's writebacks, less those replayed, and
+their vector sources are compared with the completion pin registers. A
+source of lane 1 that names the vd written by lane 0 is not ready, because
+lane 1 is younger. Slots and entries are picked from registered free vectors, the
+lowest free first.
+
+A slot is written at the end of t + 1 and freed at its grant. A micro-op
+whose tag resolves r cycles after its transfer (writeback on link cycle
+t + r) is captured at the end of t + r + 1 and granted at the end of t + r + 2. ``disp_ready`` counts the slot
+free at the end of t + r + 3, and the transfer of cycle t + r + 4 writes it
+again at the end of t + r + 5. The slot is thus held for r + 4 cycles as the
+credit rule of Pearlwort-VIQ interface, section 3.1, counts it. Section 8.4
+derives the throughput from this figure.
+
+3.2 Vector wakeup and select
+----------------------------
+
+The one-cycle loop runs from the completion pin registers through the tag
+compare at every entry, the AND of the three source-ready bits with the
+scalar-held bit and the replay mask, the age pick over DEPTH entries and the
+grant multiplexer into the grant stage. A dependent of a completion on link
+cycle c is granted at the end of c + 1 and appears on its issue port in
+cycle c + 4. Section 8.5 budgets this loop.
+
+3.3 Scalar tag and replay
+-------------------------
+
+A writeback on link cycle w is compared with every slot in cycle w + 1. A
+waiting slot with that tag captures the value at the end of w + 1, and its
+bank entry can be granted at the end of w + 2. The tag thus reaches an issue
+register four edges after its pin register, against the limit of six. A
+replay registered at the end of w + 1 masks the grant at the end of w + 2
+for every entry whose slot captured the tag and returns those slots to
+waiting. A replay registered together with its writeback wins over the
+capture.
+
+3.4 Cancel
+----------
+
+A registered kill acts at the next edge on every slot, bank entry, grant and
+read stage, issue register and commit-queue entry whose mask shares a bit
+with it, and on the lanes in the dispatch pin registers. A micro-op that is
+on an issue port in the cycle after the kill is dropped by the vector unit.
+A flush acts in the same way on every micro-op, and also clears the busy
+table and ends the stop after an exception. A resolve clears its bits from
+every stored mask at the same edge.
+
+3.5 Completion and retire
+-------------------------
+
+A completion on link cycle c sets the done and exception flags of its entry
+at the end of c + 1, and the entry can retire at the end of c + 2. Up to two
+done entries retire a cycle from the head, with the head pair's words read
+a cycle ahead. An allocation at the same edge as a completion of its index
+takes the entry, and the completion is ignored. Nothing retires after an
+entry with its exception flag until a flush.
+
+4. Fixed latencies
+==================
+
+The latencies that the block guarantees are listed below with their limits.
+
+=====================================================  ==========  ===================
+Path                                                   Limit       Design
+=====================================================  ==========  ===================
+Vector completion to grant of a dependent              1 cycle     1 cycle
+Scalar tag at its pin register to an issue register    6 cycles    4 cycles
+Registered cancel to every slot and entry              next edge   next edge
+Transfer to allocation                                             2 edges
+Grant to issue port                                                3 cycles
+Completion to earliest retire                                      2 edges
+=====================================================  ==========  ===================
+
+5. Configuration registers
+==========================
+
+Configuration packets arrive in band on the dispatch link and take a
+commit-queue entry but no slot or bank entry. Read data returns in program
+order in the entry word on the commit-status channel. The block has two
+registers, ID at address 0x00 and CTRL at 0x01, whose bits, reset values
+and access rules are given in Pearlwort-VIQ interface, section 3.7.
+
+6. Clocks, reset and modes
+==========================
+
+The block has one clock, on port ``clk``, and runs in the two modes listed
+below. The modes are never active together, and ``scan_en`` is set by case
+analysis in each.
+
+=====  ============  ===========  =========  ==================================
+Mode   Clock         Period (ns)  scan_en    Use
+=====  ============  ===========  =========  ==================================
+func   ``core_clk``  1.111        0          Functional, and at-speed capture
+shift  ``scan_clk``  10.0         1          Scan shift
+=====  ============  ===========  =========  ==================================
+
+Setup uncertainty is 33 ps and hold uncertainty 8 ps in both modes. Setup is
+timed at the slow corner and hold at both the slow and fast corners.
+
+``rst_n`` is active low and synchronous, since the kit's scan flops have no
+asynchronous reset. It is registered at the pin, and that register resets
+every other synchronously. The block has one clock domain, so a reset always
+resets all of it. Valid inputs on every link are ignored up to the edge at
+which reset ends, and ``disp_ready`` stays low for one cycle more, so no
+transfer is accepted while the logic behind the port is in reset. The
+vector units must be reset with the block. Pearlwort-VIQ interface, section
+3.9, gives the edges.
+
+6.1 Clock gating
+----------------
+
+Each bank has one clock gate. It clocks the bank's entries, its age matrix
+and its two payload macros, and it is enabled when any of the following
+holds in the cycle:
+
+* the bank holds a valid entry
+* the bank takes an allocation
+* a registered replay, kill, resolve or flush is valid
+* the internal reset is asserted
+
+``scan_en`` drives the gate's test enable, so every gated clock runs in
+shift. The grant, read and issue stages stay on the free-running clock, so
+that a micro-op granted as its bank empties still reaches its issue port and
+its valid falls in the next cycle. The scalar operand table, dispatch and the
+commit queue are on the free-running clock.
+
+7. Scan
+=======
+
+Every flop is a scan flop, on 16 chains balanced to within one flop. The
+ports ``scan_in[15:0]``, ``scan_out[15:0]`` and ``scan_en`` stand in the RTL,
+with ``scan_out`` held low until the chains are stitched. The chains are
+stitched by location after the first global placement, and ``scan_en`` is
+buffered as a tree. The macros are outside the chains. With about 11,000
+flops (estimate, section 8.1) a chain holds about 700, and one load takes
+about 7 us at the 100 MHz shift clock.
+
+8. Sizes and margins
+====================
+
+8.1 Cells and area
+------------------
+
+The flop count follows from the field widths, and the table below gives it
+by unit at DEPTH 16 and 24. The commit-queue figure assumes a branch mask in
+every entry, which accounts for 768 flops.
+
+=========================================  ==========  ==========
+Unit                                       DEPTH 16    DEPTH 24
+=========================================  ==========  ==========
+Dispatch, busy table and registers         510         510
+Scalar operand table with pin registers    1,880       2,530
+Cancel                                     25          25
+Issue banks, four                          4,400       6,530
+Commit queue with status registers         1,440       1,440
+Completion pin registers                   51          51
+Total (estimate)                           8,300       11,090
+=========================================  ==========  ==========
+
+The wakeup comparators, the slot comparators, the read multiplexers and the
+age matrices grow by a half or more from DEPTH 16 to 24, and the flops by a
+third. The estimate of about 50,000 cells and 8,000 um2 at DEPTH 16 is
+therefore expected to grow to 65,000 to 75,000 cells and 10,000 to
+12,000 um2 at DEPTH 24, within the sign-off ceiling of 100,000 cells. SLVT
+cells are held to 25% of all cells, with LVT as the base flavour. The
+measured figures are taken from the first synthesis run.
+
+8.2 Outline and core
+--------------------
+
+The outline is 1.5 times as tall as it is wide, with the long edges west and
+east. Scan flops, macro hold buffers, repair and the clock tree add about
+15% to the synthesized cell area, so the core is sized for 54% utilization
+(cells, taps and macros over the core area) as follows.
+
+   core area = (1.15 x synthesized cell area + taps + macros) / 0.54
+
+The macros take 1,285 um2. Taps are placed every 25 um in each row of
+0.27 um, with one at each end, and take 130 to 180 um2. The table below
+gives the core for the range of section 8.1.
+
+==============================  ==============  ====================
+Synthesized cell area (um2)     Core (um2)      Core W x H (um)
+==============================  ==============  ====================
+8,000                           19,660          114.5 x 171.7
+10,000                          23,980          126.4 x 189.7
+12,000                          28,270          137.3 x 205.9
+Measured, first synthesis run   to be entered   to be entered
+==============================  ==============  ====================
+
+The last row is filled in from the first synthesis run, and the floorplan
+is sized from it.
+
+8.3 Pins
+--------
+
+The pins on each edge are counted below from Pearlwort-VIQ interface,
+section 2.
+
+======  ====================================================  =====
+Edge    Ports                                                 Pins
+======  ====================================================  =====
+West    ``disp_``, ``wb_``, ``cancel_``, ``cmt_``             831
+East    ``iss_``, ``vc_``                                     731
+South   ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``     34
+Corner  ``clk`` (southwest)                                   1
+======  ====================================================  =====
+
+On the smallest core of section 8.2 the west edge is 172 um long. On M4
+alone its 831 pins take about one track in four, and M6 adds more room.
+
+8.4 Throughput and resolve window
+---------------------------------
+
+The scalar operand slot is the binding resource. A slot is held for r + 4
+cycles (section 3.1), so two micro-ops a cycle need 2(r + 4) slots, and
+every pattern is sustained while
+
+   r ≤ DEPTH / 2 − 4
+
+which is 8 cycles at DEPTH 24. With every tag at r = 8 the sustained rate is
+2 x DEPTH / 24 micro-ops a cycle, capped at 2. With r spread evenly over 1
+to 8 a slot is held 8.5 cycles on average, so the rate is at most
+DEPTH / 8.5, capped at 2. The table below gives these figures.
+
+=====  ==============  ====================  =========================
+DEPTH  Window r (max)  Rate at r = 8         Rate, r even over 1 to 8
+=====  ==============  ====================  =========================
+12     2               1.00                  1.41
+16     4               1.33                  1.88
+20     6               1.67                  2.00
+22     7               1.83                  2.00
+24     8               2.00                  2.00
+=====  ==============  ====================  =========================
+
+The figures for r spread evenly are bounds from the mean hold time. At
+DEPTH 20 the mean need of 17 slots leaves 3 spare, less than two standard
+deviations of the occupancy, so short stalls are expected there. The bank
+entries do not bind, because in the workload run a bank takes a micro-op
+every other cycle and holds it about r + 5 cycles, 7 of 24 entries at r = 8.
+The commit queue holds a micro-op for about r + L + 8 cycles, where L is the
+vector unit's latency, so its 128 entries bind only when r + L exceeds about
+56.
+
+The workload run of the testbench offers two micro-ops every cycle to
+alternating bank pairs (0 and 1, then 2 and 3), with every writeback port
+matching a valid slot and each tag resolving a random 1 to 8 cycles after
+dispatch. It prints the figure ``uops_per_kcycle``, the micro-ops issued per
+1,000 cycles over its steady-state window, which must reach 1,990. The
+resolve8 run resolves every tag at 8 cycles and is held to the same figure.
+
+8.5 Select loop timing
+----------------------
+
+At the slow corner the 1,111 ps period less 33 ps of setup uncertainty, with
+a 5% derate on the path, leaves (1,111 − 33) / 1.05 = 1,027 ps. The table
+below budgets the one-cycle select loop of section 3.2 at DEPTH 24, with the
+figures at DEPTH 16 for comparison. The stage delays are estimates from gate
+counts in the slow library, and the first synthesis run gives the path.
+
+===================================================  ========  ========
+Step (ps)                                            DEPTH 16  DEPTH 24
+===================================================  ========  ========
+Completion pin register, clock to output             85        85
+Tag buffering to the farthest comparator             170       200
+7-bit compare and ready AND                          130       130
+Age pick over DEPTH entries                          150       190
+Grant multiplexer and register setup                 150       170
+Total                                                685       775
+===================================================  ========  ========
+
+On the core for 10,000 um2 of cells the farthest comparator lies about
+155 um from the completion pins, against 134 um at DEPTH 16, and each tag bit drives 288 comparators instead of
+192. The age pick ANDs 23 older entries instead of 15, which adds one gate
+level, and the grant multiplexer has 24 inputs. The loop keeps about 250 ps,
+a quarter of the available time.
+
+The writeback path from the pin registers through the slot comparators to
+the scalar-held bit of every bank entry also crosses the block in one cycle.
+It has no age pick and is timed in the same synthesis run. The payload read
+(macro clock to output, 240 ps with derate, then the issue register within
+20 um) and the commit-queue head read are short paths, both estimates.
+
+8.6 Port budgets
+----------------
+
+Port budgets count from the mean clock arrival at the port registers.
+Nothing but buffers stands between a pin and its register, so each path
+below is a buffer chain and, for an output, the register's clock to output.
+The table gives what is left for that path after the external delay, the
+setup uncertainty and the 5% derate, and then after the 55 ps by which a
+port register's clock may differ from the mean (section 8.7).
+
+=====================  ===  ========  =========  ===============
+Ports                  Dir  External  Left (ps)  With 55 ps (ps)
+=====================  ===  ========  =========  ===============
+``wb_``, ``cancel_``   in   610       446        393
+``disp_``              in   500       550        498
+``disp_ready``         out  500       550        498
+``vc_``                in   445       603        550
+``cmt_``               out  500       550        498
+``iss_``               out  445       603        550
+Other ports            in   610       446        393
+Other ports            out  500       550        498
+=====================  ===  ========  =========  ===============
+
+In shift mode every port has 40% of the 10 ns period outside the block.
+Every port is driven by ``BUFx4_ASAP7_75t_R`` and loaded with 4 fF.
+
+8.7 Clock insertion and skew
+----------------------------
+
+Insertion delay must stay within 350 ps and skew within 80 ps at every
+register and macro clock pin. The table below budgets the insertion delay by
+stage of the tree of section 11 at the slow corner.
+
+================================================  ======
+Stage                                             ps
+================================================  ======
+Trunk, southwest corner to the core centre        50
+Tap level, centre to the six taps                 85
+Bank clock gate, or the buffer level it replaces  45
+Leaves, three levels                              125
+Sum                                               305
+With 5% derate                                    320
+================================================  ======
+
+This leaves 30 ps. The core at DEPTH 24 is 10 to 20% longer on each side
+than at 16 (section 8.2), which adds about 14 to 27 ps to the trunk and tap
+level and uses most of that margin. SLVT clock buffers are kept in reserve
+for that reason. The 80 ps skew is split as 30 ps
+between taps, 40 ps within a tap's leaf tree and 10 ps between a gate and the
+buffer level it replaces. Registers on port paths must also lie within 55 ps
+(5% of the period) of the mean clock arrival at every corner, and clock-pin
+slew within 60 ps at the typical corner. The project's insertion and skew
+script gives the figures after the tree, and sign-off checks the port
+registers and slew.
+
+8.8 IR drop budget
+------------------
+
+Static IR drop is limited to 3% of the 0.7 V supply per rail at 1.25 times
+the workload's power. Static drop is linear in current, so at the workload's
+own power the limit is 2.4%, or 16.8 mV per rail. The block is flat, so the
+whole figure is this level's. The slow corner's 0.63 V already holds this
+budget, and no further voltage derate is applied to timing, since a flat
+derate on top of it would only add pessimism ("Timing Robustness: A Way
+forward for analyzing timing-voltage sensitive paths for accounting IR-Drop
+Variation"). The drop is split between the layers as below, on each of VDD
+and VSS.
+
+=================================================  ========
+Layers                                             mV
+=================================================  ========
+M1 and M2 rails, with their via stacks             6.8
+M5 and M6 mesh, with the vias to the macro pins    5.0
+M7 straps                                          2.5
+M8 and M9 straps, from the bump feed points        2.5
+Total                                              16.8
+=================================================  ========
+
+This split is a budget, to be checked by the uniform-activity estimate at
+floorplan. The ten macros draw 13.6 mW at full rate. The power of the logic
+on the workload's activity comes from the power sign-off run, and the drop
+from the IR sign-off run.
+
+9. Floorplan
+============
+
+Data flows from west to east. The table below places each group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Group
+     - Placement
+   * - Scalar-core pin registers
+     - West band, beside the dispatch, writeback, cancel and commit-status
+       pins.
+   * - Scalar operand table
+     - West centre, between the writeback pin registers and the banks.
+   * - Commit-queue macros
+     - Northwest, one above the other, a few um in from the west edge, with
+       their pins facing west towards the dispatch and commit-status
+       registers. The flags and retire logic lie east of them.
+   * - Issue banks
+     - Four bands across the east half, bank 0 in the south to bank 3 in the
+       north, each beside its own issue-port pins.
+   * - Payload macros
+     - Two a bank, one above the other, 20 um in from the east edge, with
+       their pins facing west towards the bank's entries and select. The
+       issue registers lie between them and the east edge.
+   * - Completion pins
+     - Middle of the east edge, between banks 1 and 2, so that the wakeup
+       path to the farthest bank is half the edge.
+   * - Clock, scan and reset pins
+     - Clock at the southwest corner, scan and reset on the south edge.
+
+Every macro has a halo, and no row narrower than the tap rule allows is left
+beside one. The project's floorplan check holds the placed design to the
+utilization, keep-outs, pin sides, macro orientation, scan chains and
+routing layers.
+
+10. Power grid
+==============
+
+Supply enters from a bump array over the block at 50 um pitch, two columns
+of three, with VDD and VSS alternating in both directions. On the cores of
+section 8.2 the array spans 50 x 100 um about the core centre and lies at
+least 32 um from every edge. Each bump feeds the M9 straps under its
+pad, and those feed points are given to sign-off as the supply sources. The
+grid has the layers below.
+
+* M1 and M2 rails along the rows
+* an M5 and M6 mesh, which also crosses every macro and joins its M4 supply
+  pins
+* sparse M7 straps, which leave most M7 tracks to signals
+* wide M8 and M9 straps, which carry power alone
+
+Signals are routed on M1 to M7. The grid is sized first at floorplan from a
+uniform-activity estimate, and then signed off on the activity of the
+workload run, as "Vectorless or VCD-IR drop analysis?" recommends. Hot spots
+at the compare arrays, the age matrices and the payload macros are cleared
+with added straps and vias and by spreading clock buffers. Timing is closed
+on the final grid, and the drop maps before and after the fixes are kept with
+their figures.
+
+11. Clock tree
+==============
+
+The clock enters at the southwest corner. A trunk on the upper signal layers,
+with double width and double spacing, runs to the core centre and feeds six
+taps placed from the floorplan: two in the west half (north and south) and
+one in each bank band. The tree builder makes the leaf clusters under the
+taps. Each bank's clock gate stands at its band's tap in place of a buffer
+level, so gated and free branches have the same depth. The payload macros
+hang on their bank's gated tree, and the commit-queue macros on the
+northwest tap. Section 8.7 gives the budget.
+
+12. Model checks
+================
+
+The results of the model checks are entered here from the model runs.
