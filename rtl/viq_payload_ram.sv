@@ -1,0 +1,27 @@
+// ==========================================================================
+// viq_payload_ram.sv : payload half memory, 32 x 46
+// ==========================================================================
+
+module viq_payload_ram (
+  input  logic        clk,
+  input  logic        wen,
+  input  logic [4:0]  waddr,
+  input  logic [45:0] wdata,
+  input  logic        ren,
+  input  logic [4:0]  raddr,
+  output logic [45:0] rdata
+);
+
+  fakeregfile_32x46 u_macro (
+    .rdata_out (rdata),
+    .raddr_in  (raddr),
+    .ren_in    (ren),
+    .wdata_in  (wdata),
+    .waddr_in  (waddr),
+    .wen_in    (wen),
+    .wmask_in  ({46{1'b1}}),
+    .rclk      (clk),
+    .wclk      (clk)
+  );
+
+endmodule
