@@ -1,0 +1,99 @@
+# ==========================================================================
+# flow.mk : place-and-route stages of viq
+# ==========================================================================
+
+DESIGN_NAME  ?= viq
+PNR_DIR      ?= build/pnr
+NETLIST      ?= build/synth/viq.v
+SDC_FILE     ?= constraints/viq_func.sdc
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+PYTHON       ?= python3
+LAYOUT_VIEW  ?= QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
+PNR_RUN      ?= $(error PNR_RUN is not set; tools/tools.mk defines it)
+
+FLOW_SETTINGS  := flow/settings.tcl
+PLACED_DEF     := $(PNR_DIR)/6_detail_place.def
+PLACED_NETLIST := $(PNR_DIR)/6_detail_place.v
+PNR_ENV = PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(NETLIST) SDC_FILE=$(SDC_FILE) PNR_DIR=$(PNR_DIR)
+
+# --------------------------------------------------------------------------
+# Stages
+# --------------------------------------------------------------------------
+
+# A stage reruns only when the content of its script, its input layout,
+# the settings or the constraints changes. Its .sum file is rewritten only
+# then, so that make sees a new time on it.
+define stage
+$(PNR_DIR)/$(1).sum: $(3) FORCE
+	@mkdir -p $$(@D)
+	@{ md5sum $(2) $(3) $(FLOW_SETTINGS) $(SDC_FILE); echo "$(PLATFORM_DIR)"; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(if $(4),$(4),$(PNR_DIR)/$(1).def): $(PNR_DIR)/$(1).sum
+	@echo "place and route: $(1)"
+	@mkdir -p $(PNR_DIR)/logs
+	@STAGE_IN=$(3) $(PNR_ENV) $(PNR_RUN) $(2) > $(PNR_DIR)/$(1).log 2>&1 \
+	    || { tail -n 40 $(PNR_DIR)/$(1).log; echo "stage $(1) failed, see $(PNR_DIR)/$(1).log"; exit 1; }
+endef
+
+$(eval $(call stage,1_floorplan,flow/floorplan.tcl,$(NETLIST)))
+$(eval $(call stage,2_pdn,flow/pdn.tcl,$(PNR_DIR)/1_floorplan.def))
+$(eval $(call stage,3_scan_swap,flow/scan_swap.tcl,$(PNR_DIR)/2_pdn.def))
+$(eval $(call stage,4_place,flow/place.tcl,$(PNR_DIR)/3_scan_swap.def))
+$(eval $(call stage,5_scan_stitch,flow/scan_stitch.tcl,$(PNR_DIR)/4_place.def))
+$(eval $(call stage,6_detail_place,flow/detail_place.tcl,$(PNR_DIR)/5_scan_stitch.def))
+$(eval $(call stage,7_hold_report,flow/hold_report.tcl,$(PNR_DIR)/6_detail_place.def,$(PNR_DIR)/hold_fast.rpt))
+
+# --------------------------------------------------------------------------
+# Grid estimate, checks and pictures
+# --------------------------------------------------------------------------
+
+$(PNR_DIR)/ir_estimate/ir_estimate.rpt: $(PNR_DIR)/2_pdn.def scripts/ir_estimate.py $(FLOW_SETTINGS)
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/ir_estimate.py $(PNR_DIR)/floorplan.json \
+	    $(PNR_DIR)/ir_estimate --def $(PNR_DIR)/2_pdn.def
+
+$(PNR_DIR)/floorplan_check.ok: $(PNR_DIR)/6_detail_place.def scripts/check_floorplan.tcl $(FLOW_SETTINGS)
+	@rm -f $@
+	CHECK_DEF=$(PNR_DIR)/6_detail_place.def $(PNR_ENV) $(PNR_RUN) scripts/check_floorplan.tcl \
+	    > $(PNR_DIR)/floorplan_check.log 2>&1 || { cat $(PNR_DIR)/floorplan_check.log; exit 1; }
+	@grep "^FLOORPLAN CHECK" $(PNR_DIR)/floorplan_check.log
+	@touch $@
+
+$(PNR_DIR)/$(DESIGN_NAME)_placed.png: $(PNR_DIR)/6_detail_place.def scripts/layout_picture.tcl
+	LAYOUT_DEF=$< LAYOUT_PNG=$@ PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT_VIEW) scripts/layout_picture.tcl
+
+$(PNR_DIR)/lib/.done: scripts/strip_macro_power.py
+	$(PYTHON) scripts/strip_macro_power.py $(PLATFORM_DIR)/lib/NLDM $(PNR_DIR)/lib
+	@touch $@
+
+# --------------------------------------------------------------------------
+# Targets
+# --------------------------------------------------------------------------
+
+.PHONY: floorplan pdn place pnr ir-estimate check-floorplan test-check-floorplan \
+        layout-picture macro-power-libs FORCE
+FORCE:
+
+floorplan: $(PNR_DIR)/1_floorplan.def
+pdn: $(PNR_DIR)/2_pdn.def
+place: $(PNR_DIR)/6_detail_place.def
+$(PLACED_NETLIST): $(PNR_DIR)/6_detail_place.def
+pnr: $(PNR_DIR)/6_detail_place.def $(PNR_DIR)/hold_fast.rpt
+ir-estimate: $(PNR_DIR)/ir_estimate/ir_estimate.rpt
+check-floorplan: $(PNR_DIR)/floorplan_check.ok
+layout-picture: $(PNR_DIR)/$(DESIGN_NAME)_placed.png
+macro-power-libs: $(PNR_DIR)/lib/.done
+
+# The check must reject the layout edited by the bad case
+test-check-floorplan: $(PNR_DIR)/6_detail_place.def
+	@if CHECK_DEF=$< CHECK_EDIT=tests/cases/floorplan_faults.tcl $(PNR_ENV) $(PNR_RUN) \
+	        scripts/check_floorplan.tcl > $(PNR_DIR)/floorplan_faults.log 2>&1; then \
+	    echo "floorplan check passed a layout with faults"; exit 1; \
+	fi
+	@grep -q "^FLOORPLAN CHECK FAIL" $(PNR_DIR)/floorplan_faults.log \
+	    || { tail -n 20 $(PNR_DIR)/floorplan_faults.log; echo "floorplan check did not run"; exit 1; }
+	@for check in orientation pins keep-outs chains; do \
+	    grep "^FAIL $$check:" $(PNR_DIR)/floorplan_faults.log \
+	        || { echo "floorplan check missed the fault in $$check"; exit 1; }; \
+	done
+	@echo "floorplan check rejected the faulty layout"

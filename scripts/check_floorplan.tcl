@@ -1,0 +1,402 @@
+# ==========================================================================
+# check_floorplan.tcl : placed layout against floorplan and scan targets
+# ==========================================================================
+
+# Reads CHECK_DEF with the flow's settings, and sources CHECK_EDIT first
+# where it is given. Prints one PASS or FAIL line a check and ends with an
+# error if any fails.
+
+source [file join [file dirname [info script]] .. flow settings.tcl]
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+}
+read_def $::env(CHECK_DEF)
+if {[info exists ::env(CHECK_EDIT)] && $::env(CHECK_EDIT) ne ""} {
+    source $::env(CHECK_EDIT)
+}
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set failures 0
+
+proc um {value} {
+    return [expr {double($value) / $::dbu}]
+}
+
+proc verdict {name ok detail} {
+    if {$ok} {
+        puts "PASS $name: $detail"
+    } else {
+        puts "FAIL $name: $detail"
+        incr ::failures
+    }
+}
+
+set die  [$block getDieArea]
+set core [$block getCoreArea]
+set die_x0  [um [$die xMin]]
+set die_y0  [um [$die yMin]]
+set die_x1  [um [$die xMax]]
+set die_y1  [um [$die yMax]]
+set core_x0 [um [$core xMin]]
+set core_y0 [um [$core yMin]]
+set core_x1 [um [$core xMax]]
+set core_y1 [um [$core yMax]]
+set core_width  [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
+
+set macros {}
+set cells  {}
+set taps   {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        lappend macros $inst
+    } elseif {[$master getType] eq "CORE_WELLTAP"} {
+        lappend taps $inst
+    } elseif {![$master isFiller]} {
+        lappend cells $inst
+    }
+}
+
+# --------------------------------------------------------------------------
+# Utilization and outline
+# --------------------------------------------------------------------------
+
+# At placement the clock tree and hold buffers, about a third of the 15%
+# growth the core allows for, are still to come, and the outline is rounded
+# to whole rows and tracks: the placed design may lie 5 points under the
+# target and 3 over it.
+set util_low  [expr {100 * $target_util - 5}]
+set util_high [expr {100 * $target_util + 3}]
+set used 0.0
+foreach inst [concat $macros $cells $taps] {
+    set box [$inst getBBox]
+    set used [expr {$used + [um [$box getDX]] * [um [$box getDY]]}]
+}
+set util [expr {100 * $used / ($core_width * $core_height)}]
+verdict utilization [expr {$util >= $util_low && $util <= $util_high}] \
+    [format "%.1f%% of the core, target %.0f%% (%.0f to %.0f)" $util [expr {100 * $target_util}] $util_low $util_high]
+
+set ratio [expr {$core_height / $core_width}]
+verdict outline [expr {abs($ratio - $aspect_ratio) <= 0.02 && $ratio > 1}] \
+    [format "core %.2f x %.2f um, height / width %.3f, long edges west and east" $core_width $core_height $ratio]
+
+set placed 0
+foreach inst [concat $cells $taps $macros] {
+    if {[$inst isPlaced]} {
+        incr placed
+    }
+}
+verdict placed [expr {$placed == [llength [concat $cells $taps $macros]]}] \
+    "$placed of [llength [concat $cells $taps $macros]] instances placed"
+
+# --------------------------------------------------------------------------
+# Macros: keep-outs, orientation, taps
+# --------------------------------------------------------------------------
+
+set intruders {}
+set wrong_side {}
+foreach macro $macros {
+    set box [$macro getBBox]
+    set x0 [expr {[um [$box xMin]] - $halo_x + 0.001}]
+    set y0 [expr {[um [$box yMin]] - $halo_y + 0.001}]
+    set x1 [expr {[um [$box xMax]] + $halo_x - 0.001}]
+    set y1 [expr {[um [$box yMax]] + $halo_y - 0.001}]
+    foreach row [$block getRows] {
+        set rbox [$row getBBox]
+        if {[um [$rbox xMin]] < $x1 && [um [$rbox xMax]] > $x0 && [um [$rbox yMin]] < $y1 && [um [$rbox yMax]] > $y0} {
+            lappend intruders "row [$row getName] by [$macro getName]"
+        }
+    }
+    foreach inst [concat $cells $taps] {
+        set cbox [$inst getBBox]
+        if {[um [$cbox xMin]] < $x1 && [um [$cbox xMax]] > $x0 && [um [$cbox yMin]] < $y1 && [um [$cbox yMax]] > $y0} {
+            lappend intruders "[$inst getName] by [$macro getName]"
+        }
+    }
+
+    # Signal pins must lie on the west edge, facing the logic west of it
+    set west [um [$box xMin]]
+    foreach iterm [$macro getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set pin [$iterm getBBox]
+        set centre [expr {([um [$pin xMin]] + [um [$pin xMax]]) / 2}]
+        if {abs($centre - $west) > 0.5} {
+            lappend wrong_side "[$macro getName] ([$macro getOrient])"
+            break
+        }
+    }
+}
+verdict keep-outs [expr {[llength $intruders] == 0}] \
+    [expr {[llength $intruders] ? "inside a halo: [lrange $intruders 0 4]" : \
+        "no row or cell within $halo_x x $halo_y um of [llength $macros] macros"}]
+verdict orientation [expr {[llength $wrong_side] == 0 && [llength $macros] == 10}] \
+    [expr {[llength $wrong_side] ? "pins not facing west: $wrong_side" : \
+        "[llength $macros] macros with their pins facing west"}]
+
+# Each row reaches a tap within the kit's distance along its length
+set tap_reach 30.0
+set short_rows {}
+foreach tap $taps {
+    lassign [$tap getLocation] x y
+    lappend tap_x($y) [um $x]
+}
+foreach row [$block getRows] {
+    set rbox [$row getBBox]
+    set low  [um [$rbox xMin]]
+    set high [um [$rbox xMax]]
+    set y [$rbox yMin]
+    if {$high - $low < $tap_min_row || ![info exists tap_x($y)]} {
+        lappend short_rows [$row getName]
+        continue
+    }
+    set points [lsort -real $tap_x($y)]
+    set gaps [list [expr {[lindex $points 0] - $low}] [expr {$high - [lindex $points end]}]]
+    foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
+        lappend gaps [expr {($b - $a) / 2}]
+    }
+    if {[tcl::mathfunc::max {*}$gaps] > $tap_reach} {
+        lappend short_rows [$row getName]
+    }
+}
+verdict taps [expr {[llength $short_rows] == 0}] \
+    [expr {[llength $short_rows] ? "rows short or far from a tap: [lrange $short_rows 0 4]" : \
+        "every row at least $tap_min_row um and within $tap_reach um of a tap"}]
+
+# --------------------------------------------------------------------------
+# Pins
+# --------------------------------------------------------------------------
+
+proc pin_place {bterm} {
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set x [expr {([um [$box xMin]] + [um [$box xMax]]) / 2}]
+            set y [expr {([um [$box yMin]] + [um [$box yMax]]) / 2}]
+            set edge inside
+            if {$x - $::die_x0 < 0.5} {
+                set edge west
+            } elseif {$::die_x1 - $x < 0.5} {
+                set edge east
+            } elseif {$y - $::die_y0 < 0.5} {
+                set edge south
+            } elseif {$::die_y1 - $y < 0.5} {
+                set edge north
+            }
+            return [list $edge $x $y [[$box getTechLayer] getName]]
+        }
+    }
+    return {none 0 0 none}
+}
+
+set band [expr {$core_height / 4}]
+set middle [expr {$core_y0 + 2 * $band}]
+set misplaced {}
+set high_pins {}
+set pin_count 0
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    incr pin_count
+    lassign [pin_place $bterm] edge x y layer
+    if {[scan $layer M%d level] == 1 && $level > 7} {
+        lappend high_pins $name
+    }
+    set want {}
+    if {[regexp {^(disp|wb|cancel|cmt)_} $name]} {
+        set want west
+    } elseif {[regexp {^iss_b([0-3])_} $name -> bank]} {
+        set want east
+        set low  [expr {$bank == 0 ? $die_y0 : $core_y0 + $bank * $band}]
+        set high [expr {$bank == 3 ? $die_y1 : $core_y0 + ($bank + 1) * $band}]
+        if {$y < $low - 0.5 || $y > $high + 0.5} {
+            lappend misplaced "$name outside bank $bank band"
+        }
+    } elseif {[string match vc_* $name]} {
+        set want east
+        if {abs($y - $middle) > $completion_window / 2 + 0.5} {
+            lappend misplaced "$name not between banks 1 and 2"
+        }
+    } elseif {$name eq $clock_pin} {
+        if {($x - $die_x0) + ($y - $die_y0) > $core_margin + $clock_pin_offset + 2.0} {
+            lappend misplaced "$name not at the southwest corner"
+        }
+        continue
+    } elseif {[regexp {^(rst_n|scan_)} $name]} {
+        set want south
+    }
+    if {$want eq ""} {
+        lappend misplaced "$name has no edge in the plan"
+    } elseif {$edge ne $want} {
+        lappend misplaced "$name on $edge, not $want"
+    }
+}
+verdict pins [expr {[llength $misplaced] == 0}] \
+    [expr {[llength $misplaced] ? "[llength $misplaced] misplaced: [lrange $misplaced 0 4]" : \
+        "$pin_count pins on their edges and bands"}]
+
+# --------------------------------------------------------------------------
+# Scan chains
+# --------------------------------------------------------------------------
+
+# Repair puts buffers and inverter pairs into the chains and a tree on
+# scan_en: a net's loads are followed through them. Each net reached is
+# given with the number of inversions on the way, which a chain may have
+# and the enable tree must not.
+proc reached_iterms {net} {
+    set found {}
+    set todo [list [list $net 0]]
+    set seen {}
+    while {[llength $todo] > 0} {
+        lassign [lindex $todo 0] net parity
+        set todo [lrange $todo 1 end]
+        if {[dict exists $seen $net]} {
+            continue
+        }
+        dict set seen $net $parity
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set name [[$inst getMaster] getName]
+            if {[regexp {^(BUF|HB|INV)} $name kind]} {
+                set next [expr {$kind eq "INV" ? 1 - $parity : $parity}]
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend todo [list [$output getNet] $next]
+                    }
+                }
+            } else {
+                lappend found $iterm
+            }
+        }
+    }
+    return [list $found $seen]
+}
+
+set scan_flops {}
+set enable_faults 0
+set enable_nets {}
+set scan_enable [$block findNet scan_en]
+if {$scan_enable ne "NULL"} {
+    lassign [reached_iterms $scan_enable] enable_loads enable_nets
+}
+foreach inst $cells {
+    if {[[$inst getMaster] findMTerm SI] ne "NULL"} {
+        lappend scan_flops $inst
+        set net [[$inst findITerm SE] getNet]
+        if {![dict exists $enable_nets $net] || [dict get $enable_nets $net] != 0} {
+            incr enable_faults
+        }
+    }
+}
+
+set lengths {}
+set chain_faults {}
+set chained 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set bterm [$block findBTerm scan_in\[$chain\]]
+    set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+    set length 0
+    set ended 0
+    while {$net ne "NULL" && $length <= [llength $scan_flops]} {
+        lassign [reached_iterms $net] loads nets
+        foreach reached [dict keys $nets] {
+            foreach out [$reached getBTerms] {
+                if {[$out getName] eq "scan_out\[$chain\]"} {
+                    set ended 1
+                }
+            }
+        }
+        if {$ended} {
+            break
+        }
+        set next {}
+        foreach iterm $loads {
+            if {[[$iterm getMTerm] getName] eq "SI"} {
+                lappend next [$iterm getInst]
+            }
+        }
+        if {[llength $next] != 1} {
+            break
+        }
+        incr length
+        set net [[[lindex $next 0] findITerm QN] getNet]
+    }
+    if {!$ended} {
+        lappend chain_faults "chain $chain does not reach scan_out\[$chain\]"
+    }
+    lappend lengths $length
+    incr chained $length
+}
+set shortest [tcl::mathfunc::min {*}$lengths]
+set longest  [tcl::mathfunc::max {*}$lengths]
+if {$longest - $shortest > 1} {
+    lappend chain_faults "lengths $shortest to $longest"
+}
+if {$chained != [llength $scan_flops]} {
+    lappend chain_faults "$chained of [llength $scan_flops] scan flops in chains"
+}
+if {$enable_faults > 0} {
+    lappend chain_faults "$enable_faults scan enables not on scan_en"
+}
+verdict chains [expr {[llength $chain_faults] == 0}] \
+    [expr {[llength $chain_faults] ? [join $chain_faults {; }] : \
+        "$scan_chains chains of $shortest to $longest flops, every SE on scan_en"}]
+
+set plain 0
+foreach inst $cells {
+    set master [$inst getMaster]
+    if {[$master isSequential] && [$master findMTerm SI] eq "NULL" && ![string match ICG* [$master getName]]} {
+        incr plain
+    }
+}
+verdict scan-flops [expr {$plain == 0}] "$plain registers without scan"
+
+# --------------------------------------------------------------------------
+# Routing layers
+# --------------------------------------------------------------------------
+
+# Signals from M1 to M7; M8 and M9 carry the supplies alone
+lassign [split $signal_layers -] bottom_layer top_layer
+set layer_faults {}
+if {[scan $bottom_layer M%d bottom] != 1 || [scan $top_layer M%d top] != 1 || $bottom < 1 || $top > 7} {
+    lappend layer_faults "signal layers $signal_layers"
+}
+if {[llength $high_pins] > 0} {
+    lappend layer_faults "pins above M7: [lrange $high_pins 0 4]"
+}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        foreach shape [$wire getShapes] {
+            if {[scan [[$shape getTechLayer] getName] M%d level] == 1 && $level > 7} {
+                lappend layer_faults "net [$net getName] on [[$shape getTechLayer] getName]"
+                break
+            }
+        }
+    }
+    foreach swire [$net getSWires] {
+        lappend layer_faults "signal net [$net getName] has special wires"
+        break
+    }
+}
+verdict layers [expr {[llength $layer_faults] == 0}] \
+    [expr {[llength $layer_faults] ? [lrange $layer_faults 0 4] : \
+        "signals on $signal_layers, M8 and M9 for the supplies alone"}]
+
+if {$failures > 0} {
+    puts "FLOORPLAN CHECK FAIL ($failures checks)"
+    exit 1
+}
+puts "FLOORPLAN CHECK PASS"
