@@ -228,6 +228,8 @@ to waiting, and the writeback of the tag comes again later.
   masks the grant at the end of w + 2 for every entry whose slot captured
   the tag, and returns those slots to waiting at that edge.
 * A micro-op that was already granted is not affected.
+* The writeback that follows a replay comes in the cycle after the replay
+  at the earliest.
 
 3.4 Branch kill, resolve and flush
 ----------------------------------
@@ -240,6 +242,15 @@ The issue register itself is cleared at the end of k + 1, so a micro-op
 that is on an issue port during cycle k + 1 with a killed mask bit must
 be dropped by the vector unit. No micro-op under K is sent on the dispatch
 link from cycle k + 1 on.
+
+A vector unit applies each kill, resolve and flush of link cycle k to
+every micro-op that it holds, with the block's timing, and sends no
+completion for a removed micro-op from cycle k + 1 on. A completion in
+cycle k for a micro-op removed in cycle k is ignored (see 3.6), so a
+commit-queue index can be reused at once.
+
+A branch bit that is killed or resolved in link cycle k may be used again
+by a micro-op sent in cycle k + 1 at the earliest.
 
 Killed micro-ops form the youngest part of the commit queue. The tail
 steps back to the oldest removed entry, and the next allocation reuses
@@ -254,6 +265,10 @@ A flush removes every micro-op in the block, empties the commit queue
 the exception stop of 3.6. It acts like a kill of every micro-op,
 including those in the dispatch pin registers and the issue register
 timing as above.
+
+A flush leaves the writeback pin registers and the previous cycle's
+writebacks as they are, since they hold real scalar values that a
+micro-op sent after the flush may still capture (see 3.2).
 
 A kill, resolve, replay and flush may come in one cycle. The order is
 free for resolve and kill of different bits. For one bit in both, the
@@ -290,7 +305,9 @@ at the same edge as a completion of its index takes the entry, and the
 completion is ignored. Configuration packets are done at allocation.
 
 Up to two done entries retire a cycle from the head, in order, one on
-each commit-status lane. An entry retires at the earliest one cycle after
+each commit-status lane. An entry retires only when its branch mask is
+empty, that is when every branch that it was sent under has resolved, so
+a micro-op is never reported and then killed. An entry retires at the earliest one cycle after
 it is done. Once an entry with its exception flag retires, nothing more
 retires until a flush.
 
