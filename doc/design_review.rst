@@ -169,7 +169,61 @@ or run that covers each.
        3.1).
      - Workload and resolve8 runs, each at 1,990 or more.
 
-2. Later rows
+2. Model checks
+===============
+
+The two models of the scalar link (section 12 of Pearlwort-VIQ
+specification) found the faults below. Each failing reading is kept as a
+switch of the model that must still fail, and each counterexample is a
+directed case of the testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 31 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R15
+     - A done micro-op under an open branch retired at the edge before the
+       registered kill of that branch, so the scalar core was told of a
+       micro-op that it then killed.
+     - high
+     - An entry retires only with an empty branch mask (Pearlwort-VIQ
+       interface, section 3.6).
+     - Model switch ``RETIRE_UNDER_BRANCH`` in both models. Directed run of
+       a done micro-op at the head under an open branch, killed later.
+   * - R16
+     - A flushed micro-op already in a vector unit completed late, after
+       its commit index had gone to a new micro-op, which then retired
+       before it issued.
+     - high
+     - Vector units apply every kill, resolve and flush to all micro-ops
+       they hold, with the block's timing (section 3.4).
+     - Model switch ``VECTOR_UNIT_COMPLETES_KILLED``. The testbench's
+       vector model follows the rule, and a directed run reuses a removed
+       index at once.
+   * - R17
+     - A branch bit resolved and given to a new branch in one link cycle
+       lost the new bit at allocation, so a later kill of the new branch
+       missed the micro-op.
+     - medium
+     - A bit killed or resolved in cycle k is reused from cycle k + 1 at
+       the earliest (section 3.4).
+     - Model switch ``BRANCH_REUSE_SAME_CYCLE``. Testbench assertion on
+       its own branch stimulus.
+   * - R18
+     - The plan did not say whether the writeback after a replay may come
+       in the replay cycle, nor whether a flush clears the writeback pin
+       registers.
+     - low
+     - The rewrite comes from the cycle after the replay, and a flush
+       keeps the writeback registers (sections 3.3 and 3.4).
+     - Testbench assertion on the replay rule. Random run with flushes.
+
+3. Later rows
 =============
 
 Faults found by the model checks and by later work are added to the table

@@ -613,4 +613,33 @@ northwest tap. Section 8.7 gives the budget.
 12. Model checks
 ================
 
-The results of the model checks are entered here from the model runs.
+The replay and ordering rules of the scalar link were model-checked before
+the RTL of the scalar operand table, cancel logic and dispatch was written.
+Two Murphi models in ``model/`` check ownership, data, order and credit:
+one of the link's messages, in which a message that a state does not
+expect is an error, and one of the pipeline cycle by cycle with its slots,
+bank entries, pin registers, grant, read and issue stages and commit queue.
+``make model`` runs them outside CI, and their README gives the sizes, the
+last results and what they leave out. The results of the run that decided
+the rules are listed below.
+
+=================================  ==========  =====  ==================================
+Run                                States      Time   Verdict
+=================================  ==========  =====  ==================================
+Message model                      19,895,970  67 s   no error
+Pipeline model, ten cycles         20,929,750  57 s   no error
+Retire under an open branch        8,181,034   21 s   killed micro-op retired
+Vector unit completes killed       20,549,505  52 s   micro-op retired before completion
+Branch bit reused in one cycle     3,472,750   8 s    removed micro-op issued
+=================================  ==========  =====  ==================================
+
+The three failing readings led to rules of Pearlwort-VIQ interface: an
+entry retires only with an empty branch mask (section 3.6), vector units
+apply kill, resolve and flush to all they hold (section 3.4), and a branch
+bit is reused only from the cycle after its kill or resolve (section 3.4).
+The models also fixed that the writeback after a replay comes from the
+next cycle and that a flush keeps the writeback pin registers. They leave
+out liveness, which did not finish within five minutes, and they are cut
+to one bank, one scalar tag, one branch bit and two commit-queue entries,
+with the pipeline model bounded at ten link cycles. Rows R15 to R18 of
+Pearlwort-VIQ design review hold the faults.
