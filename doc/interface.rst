@@ -334,7 +334,8 @@ Address  Name    Type  Reset      Description
 A read of another address returns zero, and a write to it is ignored.
 A configuration packet with a non-empty branch mask is not applied. It
 takes a commit-queue entry with an empty mask and retires with its
-exception flag set and a zero word.
+exception flag set and a zero word, unless a kill of its mask is
+registered in its allocation cycle, which removes it like any lane.
 
 3.8 Protocol errors
 -------------------

@@ -133,8 +133,8 @@ module viq_commit_queue
   logic                                  kill_any;
   logic [CQ_IDX_W-1:0]                   kill_age;
 
-  logic                                  head_killed;
-  logic                                  second_killed;
+  logic                                  head_open;
+  logic                                  second_open;
   logic                                  retire0;
   logic                                  retire1;
   logic [1:0]                            retire_count;
@@ -254,13 +254,15 @@ module viq_commit_queue
   // Retire decision
   // ------------------------------------------------------------------------
 
-  // Removed entries never retire, so the kill is judged on the head pair
-  // directly from the table instead of through the kill age.
-  assign head_killed   = |(killed_bits & at_head);
-  assign second_killed = |(killed_bits & (at_head | at_head_next));
+  // An entry under an open bit waits for its resolve, so it can never be
+  // reported and then killed. The oldest entry under a bit is its first
+  // index, so only the head pair is compared with the table. This also
+  // holds back every entry that a kill at this edge removes.
+  assign head_open   = |(open_q & at_head);
+  assign second_open = |(open_q & (at_head | at_head_next));
 
-  assign retire0 = pair_ready_q[0] & ~stop_q & ~flush & ~head_killed;
-  assign retire1 = retire0 & pair_ready_q[1] & ~pair_exc_q[0] & ~second_killed;
+  assign retire0 = pair_ready_q[0] & ~stop_q & ~flush & ~head_open;
+  assign retire1 = retire0 & pair_ready_q[1] & ~pair_exc_q[0] & ~second_open;
 
   assign retire_count = {1'b0, retire0} + {1'b0, retire1};
   assign alloc_count  = {1'b0, alloc_valid[0]} + {1'b0, alloc_valid[1]};
@@ -399,17 +401,13 @@ module viq_commit_queue
   assign carry0 = {MASK_W{alloc_valid[0] & ~alloc_kind[0]}} & alloc_mask[0];
   assign carry1 = {MASK_W{alloc_valid[1] & ~alloc_kind[1]}} & alloc_mask[1];
 
-  // A first entry that retires moves to the new head, which is the
-  // oldest entry left under the bit, or the tail once none is left.
+  // The first entry of an open bit never retires, so its index holds
+  // until the bit is resolved or killed.
   always_comb begin
     for (int b = 0; b < MASK_W; b++) begin
       if (open_q[b] && !(resolve_valid && resolve_mask[b]) && !kill_close[b]) begin
-        open_next[b] = 1'b1;
-        if ((at_head[b] && retire0) || (at_head_next[b] && retire1)) begin
-          first_next[b] = head_next;
-        end else begin
-          first_next[b] = first_q[b];
-        end
+        open_next[b]  = 1'b1;
+        first_next[b] = first_q[b];
       end else begin
         open_next[b] = carry0[b] | carry1[b];
         if (carry0[b]) begin

@@ -102,9 +102,9 @@ module tb_cq;
       return;
     end
 
-    // Retire
-    r0 = (m_count > 0) && m_done[m_head] && !m_stop && !flush && !m_killed(m_head);
-    r1 = r0 && (m_count > 1) && m_done[h1] && !m_exc[m_head] && !m_killed(h1);
+    // Retire, only with an empty mask
+    r0 = (m_count > 0) && m_done[m_head] && !m_stop && !flush && m_mask[m_head] == 0;
+    r1 = r0 && (m_count > 1) && m_done[h1] && !m_exc[m_head] && m_mask[h1] == 0;
     e_valid[0] = r0;
     e_valid[1] = r1;
     e_kind[0]  = m_kind[m_head];
@@ -366,6 +366,46 @@ module tb_cq;
     expect_that(free_count == 8'd128, "queue empty after reuse");
   endtask
 
+  // A done entry under an open branch waits. The head is held until a
+  // kill removes it or a resolve lets it retire at the next edge, and a
+  // second entry under a branch is held behind a free head.
+  task automatic case_retire_under_branch();
+    reset_queue();
+    put(0, 0, 0, 0, 6'b000010, 64'h600);
+    step();
+    complete(0, 0, 0);
+    step();
+    for (int k = 0; k < 4; k++) begin
+      expect_that(!cmt_l0_valid, "done entry under an open branch retired");
+      step();
+    end
+    kill_valid = 1;
+    kill_mask  = 6'b000010;
+    step();
+    expect_that(!cmt_l0_valid && tail == 7'd0 && free_count == 8'd128, "killed head removed without retiring");
+    step();
+    expect_that(!cmt_l0_valid, "killed head retired after the kill");
+
+    put(0, 0, 0, 0, 6'b000000, 64'h610);
+    put(1, 0, 0, 0, 6'b001000, 64'h611);
+    step();
+    complete(0, 0, 0);
+    complete(1, 1, 0);
+    step();
+    step();
+    expect_that(cmt_l0_valid && cmt_l0_word == 64'h610 && !cmt_l1_valid, "free head retires alone");
+    for (int k = 0; k < 3; k++) begin
+      step();
+      expect_that(!cmt_l0_valid && !cmt_l1_valid, "entry under an open branch retired");
+    end
+    resolve_valid = 1;
+    resolve_mask  = 6'b001000;
+    step();
+    expect_that(!cmt_l0_valid, "retire at the resolve edge");
+    step();
+    expect_that(cmt_l0_valid && cmt_l0_word == 64'h611, "retire one edge after the resolve");
+  endtask
+
   task automatic case_exception_stop();
     reset_queue();
     put(0, 0, 0, 0, '0, 64'h400);
@@ -541,6 +581,7 @@ module tb_cq;
     case_dual_retire();
     case_unallocated_completion();
     case_kill_step_back();
+    case_retire_under_branch();
     case_exception_stop();
     case_forward_empty(0);
     case_forward_empty(1);
