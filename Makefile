@@ -1,0 +1,87 @@
+# ==========================================================================
+# Makefile : build and checks of the viq block
+# ==========================================================================
+
+SHELL         = /bin/bash
+.SHELLFLAGS   = -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.SECONDEXPANSION:
+.DEFAULT_GOAL = synth
+
+THREADS          ?= 4
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT  ?= /opt/pdk
+
+DESIGN  = design.json
+SIGNOFF = signoff/viq.toml
+
+# RTL in the order that design.json gives
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
+ifeq ($(strip $(RTL_FILES)),)
+$(error no RTL files read from $(DESIGN))
+endif
+
+# --------------------------------------------------------------------------
+# Content stamps
+# --------------------------------------------------------------------------
+
+# A stage NAME depends on $(STAMP_DIR)/NAME.hash and sets HASH_INPUTS_NAME
+# (files) and HASH_TEXT_NAME (settings). Its stamp changes only with their
+# content, so a fresh checkout beside an old build remakes nothing that is
+# unchanged.
+STAMP_DIR = build/stamps
+
+$(STAMP_DIR)/%.hash: FORCE
+	@scripts/hashstamp $@ -t '$(HASH_TEXT_$*)' $(HASH_INPUTS_$*)
+
+FORCE:
+
+# --------------------------------------------------------------------------
+# Stages and checks
+# --------------------------------------------------------------------------
+
+include $(wildcard tools/*.mk)
+-include flow/flow.mk
+-include tb/bench.mk
+-include model/model.mk
+-include signoff.mk
+
+# Products of the layout flow, unless flow/flow.mk names others
+PLACED_DEF     ?= build/pnr/6_detail_place.def
+PLACED_NETLIST ?= build/pnr/6_detail_place.v
+
+ifeq ($(wildcard flow/flow.mk),)
+floorplan place check-floorplan:
+	@echo "$@: flow/flow.mk is not in this checkout" >&2
+	@exit 1
+endif
+
+early: $(PLACED_DEF)
+	signoff run $(SIGNOFF) --early $(PLACED_DEF)
+
+bench:
+	signoff run $(SIGNOFF) --only lock,design,bench
+
+# --------------------------------------------------------------------------
+# Continuous integration
+# --------------------------------------------------------------------------
+
+# Mutants join the list once the testbench passes.
+CI_CHECKS = lock,design,bench
+
+ci-signoff:
+	signoff run $(SIGNOFF) --only $(CI_CHECKS)
+
+ci: ci-signoff place equiv early check-floorplan
+
+# --------------------------------------------------------------------------
+# Cleaning
+# --------------------------------------------------------------------------
+
+CLEAN_DIRS += build/synth build/pnr build/equiv build/stamps build/signoff
+
+clean:
+	rm -rf $(CLEAN_DIRS)
+
+.PHONY: synth synth-sizes floorplan place check-floorplan equiv early bench ci ci-signoff clean
