@@ -1,5 +1,5 @@
 // ==========================================================================
-// viq_pkg.sv : shared field positions and sizes
+// viq_pkg.sv : common field positions and sizes
 // ==========================================================================
 
 package viq_pkg;

@@ -201,7 +201,7 @@ module tb_top;
   end
 
   // ------------------------------------------------------------------------
-  // Stimulus helpers
+  // Stimulus tasks
   // ------------------------------------------------------------------------
 
   function automatic logic [PAYLOAD_W-1:0] make_payload(logic writes, logic [2:0] uses, logic cfg_write,
