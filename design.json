@@ -38,13 +38,15 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 30,
+    "seconds": 10,
     "plusargs": [
       "+test=workload",
       "+test=resolve8",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3",
+      "+test=deep +seed=1",
+      "+test=deep +seed=2",
       "+test=reset",
       "+test=directed_a",
       "+test=directed_b",
