@@ -22,4 +22,6 @@ sim-runs:
 	  $(MAKE) --no-print-directory sim-$$run || failed=1; \
 	done; exit $$failed
 
+.PRECIOUS: $(SIM_BENCH_DIR)/%.log
+
 .PHONY: sim-runs
