@@ -300,16 +300,21 @@ port in cycle w + 5. A micro-op is issued exactly once.
 
 A completion on link cycle c sets the done flag, and the exception flag
 from ``vc_cN_exc``, of entry ``vc_cN_cq_idx`` at the end of c + 1. A
-completion for an entry that is not allocated is ignored. An allocation
-at the same edge as a completion of its index takes the entry, and the
-completion is ignored. Configuration packets are done at allocation.
+completion for an entry that is not allocated, or that is removed at the
+same edge, is ignored. An allocation at the same edge as a completion of
+its index takes the entry, and the completion is ignored. Two completions
+of one index in one cycle both act, and the exception flag is set if
+either carries it. An exception flag, once set, stays set until the entry
+retires. Configuration packets are done at allocation.
 
 Up to two done entries retire a cycle from the head, in order, one on
 each commit-status lane. An entry retires only when its branch mask is
 empty, that is when every branch that it was sent under has resolved, so
-a micro-op is never reported and then killed. An entry retires at the earliest one cycle after
-it is done. Once an entry with its exception flag retires, nothing more
-retires until a flush.
+a micro-op is never reported and then killed. An entry retires at the
+earliest one cycle after it is done, and an entry that a flush removes at
+an edge does not retire at that edge. Once an entry with its exception
+flag retires, nothing more retires until a flush, so lane 1 stays empty
+when lane 0 carries an exception.
 
 The entry word is ``{41'b0, old_vd, uop_id}`` for a micro-op (bits 22:16
 and 15:0), the register value for a configuration read and zero for a
@@ -331,7 +336,10 @@ Address  Name    Type  Reset      Description
 0x01     CTRL    RW    0xF        Bits 3:0 enable issue from banks 0 to 3
 =======  ======  ====  =========  ===============================================
 
-A read of another address returns zero, and a write to it is ignored.
+Bits of the write data that a register does not hold are ignored and
+read back as zero. A grant at the edge of a CTRL write still uses the old
+value. A read of another address returns zero, and a write to it is
+ignored.
 A configuration packet with a non-empty branch mask is not applied. It
 takes a commit-queue entry with an empty mask and retires with its
 exception flag set and a zero word, unless a kill of its mask is
@@ -358,8 +366,10 @@ E1 clears all state: bank entries, slots, the commit queue (head and
 tail to 0), the busy table, CTRL to its reset value, the pin registers and
 all output registers. Valid inputs on every link up to the cycle that
 ends at E1 are therefore ignored. Writebacks, cancels and completions of
-the cycle after E1 are taken. ``disp_ready`` is low during reset and in
-the cycle after E1, so the first transfer can come in the cycle after
-edge E1 + 1. Every bank's clock gate is enabled during reset. The vector
+the cycle after E1 are taken. ``disp_ready`` falls at the first edge of the internal
+reset, one edge after the first low sample of ``rst_n``, and stays low
+in the cycle after E1, so the first transfer can come in the cycle after
+edge E1 + 1. The scalar core is reset with the block and sends nothing
+while ``rst_n`` is low. Every bank's clock gate is enabled during reset. The vector
 units must be reset with the block, since a completion for a micro-op
 from before the reset would be taken for a new one.
