@@ -69,8 +69,37 @@ proc output_net {inst} {
     return $net
 }
 
-# The scan outputs are tied low until they are stitched: drop the tie
-# cells and nets that drive nothing else.
+# The scan outputs are tied low until they are stitched, through a port
+# buffer and a shared tie cell. Drop each driver that is left with no load,
+# back along its inputs, so that no dead driver keeps the port's net name.
+proc drop_dead_driver {net} {
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+        return
+    }
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            return
+        }
+        lappend drivers [$iterm getInst]
+    }
+    foreach inst $drivers {
+        set inputs {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend inputs [$iterm getNet]
+            }
+        }
+        odb::dbInst_destroy $inst
+        foreach input $inputs {
+            drop_dead_driver $input
+        }
+    }
+    if {[llength [$net getITerms]] == 0} {
+        odb::dbNet_destroy $net
+    }
+}
+
 proc release_output {name} {
     set bterm [$::block findBTerm $name]
     set net [$bterm getNet]
@@ -78,25 +107,7 @@ proc release_output {name} {
         return
     }
     $bterm disconnect
-    set loads 0
-    set ties {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            lappend ties [$iterm getInst]
-        } else {
-            incr loads
-        }
-    }
-    if {$loads == 0 && [llength [$net getBTerms]] == 0} {
-        foreach tie $ties {
-            if {[llength [$tie getITerms]] > 0 && [[$tie getMaster] getType] eq "CORE_TIELOW"} {
-                odb::dbInst_destroy $tie
-            }
-        }
-        if {[llength [$net getITerms]] == 0} {
-            odb::dbNet_destroy $net
-        }
-    }
+    drop_dead_driver $net
 }
 
 set scan_enable [port_net scan_en]

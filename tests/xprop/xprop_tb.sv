@@ -134,7 +134,10 @@ module xprop_tb;
   wire [3:0] issue_valid  = {iss_b3_valid, iss_b2_valid, iss_b1_valid, iss_b0_valid};
   wire [1:0] commit_valid = {cmt_l1_valid, cmt_l0_valid};
 
-  // Outputs are sampled midway between edges
+  // Outputs are sampled midway between edges. scan_out is left out: in
+  // functional mode it shows the last flop of each chain, which the
+  // placement order makes a data register without reset, so it is data
+  // and not a control output.
   always @(negedge clk) begin
     cycle++;
     if (checking) begin
@@ -146,9 +149,6 @@ module xprop_tb;
       end
       if ($isunknown(commit_valid)) begin
         report_unknown("cmt_l1..0_valid", commit_valid);
-      end
-      if (!scan_en && $isunknown(scan_out)) begin
-        report_unknown("scan_out", scan_out);
       end
     end
   end
