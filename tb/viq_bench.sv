@@ -13,6 +13,7 @@ package viq_bench_pkg;
   localparam int VTAG_FREE  = 0;
   localparam int VTAG_BUSY  = 1;
   localparam int VTAG_READY = 2;
+  localparam int PRODUCERS  = 12;
 
   typedef struct {
     int                   id;
@@ -1458,7 +1459,7 @@ package viq_bench_pkg;
     endtask
 
     // ==========================================================================
-    // Directed cases A: last micro-ops, writeback timing, empty queue
+    // Directed cases A: last micro-ops, writeback timing, age order
     // ==========================================================================
 
     task test_directed_a();
@@ -1608,10 +1609,16 @@ package viq_bench_pkg;
         tick();
       end
       wait_idle();
+
+      // Age order and a lone deep entry in every bank
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        full_age_rounds(bank, 30);
+        lone_deep_entry(bank);
+      end
     endtask
 
     // ==========================================================================
-    // Directed cases B: events at the allocation edge, configuration
+    // Directed cases B: allocation edge, configuration, branch masks
     // ==========================================================================
 
     task test_directed_b();
@@ -1811,6 +1818,12 @@ package viq_bench_pkg;
       expect_condition(!model.cq_stop, "killed configuration packet stopped retire");
       allow_speculative_config = 0;
       wait_idle();
+
+      // Branch masks in full banks, speculative packets at every index
+      for (int bank = 0; bank < NUM_BANKS; bank++) full_mask_rounds(bank, 4);
+      late_config_exceptions();
+      speculative_config_sweep();
+      speculative_config_deep_sweep();
     endtask
 
     // ==========================================================================
@@ -1986,10 +1999,18 @@ package viq_bench_pkg;
       drv.cancel.kill_mask = 6'b000010;
       tick();
       wait_idle();
+
+      // Replays of the upper slots at every entry
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        upper_slot_replays(bank, 0);
+        upper_slot_replays(bank, 7);
+        upper_slot_replays(bank, 14);
+        upper_slot_replays(bank, 16);
+      end
     endtask
 
     // ==========================================================================
-    // Directed cases D: reuse after kill, exception stop, unused fields, reset
+    // Directed cases D: reuse after kill, exception stop, reset, wakeup
     // ==========================================================================
 
     task test_directed_d();
@@ -2095,6 +2116,462 @@ package viq_bench_pkg;
       reset_block(2, 1);
       run_traffic(250);
       drain(1500);
+
+      // Wakeup of every source from every bus
+      for (int bank = 0; bank < NUM_BANKS; bank++)
+        for (int round = 0; round < 6; round++) wakeup_round(bank, round);
+    endtask
+
+    // ==========================================================================
+    // Full banks
+    // ==========================================================================
+
+    int tag_counter;
+
+    // Directed tags run through all 256 values, and every round drains first,
+    // so a reused tag has no waiting slot left
+    function int take_tag();
+      int t = tag_counter % 256;
+      tag_counter++;
+      tag_state[t] = TAG_FREE;
+      tag_wb[t] = -100;
+      return t;
+    endfunction
+
+    function int used_entries(int bank);
+      return DEPTH - model.free_entries(bank);
+    endfunction
+
+    // Destination with no outstanding producer, mostly ones when heavy
+    function int pick_vd(bit heavy);
+      int cand[$];
+      int v;
+      for (int t = 0; t < 128; t++)
+        if (vtag_state[t] != VTAG_BUSY && (!heavy || $countones(t) >= 5)) cand.push_back(t);
+      v = cand[urange(0, cand.size() - 1)];
+      foreach (vtag_free[i]) begin
+        if (vtag_free[i] == v) begin
+          vtag_free.delete(i);
+          break;
+        end
+      end
+      return v;
+    endfunction
+
+    function bit vector_release_on(int id, int bus);
+      vu_hold.delete(id);
+      if (drv.vc[bus].valid) return 0;
+      foreach (vu_q[i]) begin
+        if (vu_q[i].id == id) begin
+          vector_complete(vu_q[i], bus);
+          vu_q.delete(i);
+          return 1;
+        end
+      end
+      return 0;
+    endfunction
+
+    task write_ctrl(bit [3:0] value);
+      send(make_config(1, CFG_ADDR_CTRL, 64'(value)));
+    endtask
+
+    task write_back(int tag, int port = -1);
+      if (port < 0) port = urange(0, NUM_WB - 1);
+      wb_drive(port, tag, rnd64());
+    endtask
+
+    // The slot credit keeps one slot free, so a bank that holds every slot
+    // in use has DEPTH - 1 entries, and entry DEPTH - 1 is never allocated
+    task expect_depth(int bank, int depth, string phase);
+      expect_condition(used_entries(bank) == depth,
+                       $sformatf("%s: bank %0d holds %0d entries, not %0d", phase, bank, used_entries(bank), depth));
+    endtask
+
+    // --------------------------------------------------------------------------
+    // Age order with holes refilled
+    // --------------------------------------------------------------------------
+
+    // Entries wait on four scalar tags, and each writeback readies a group
+    // at once. The refills of the holes mix the ages of every position.
+    task full_age_rounds(int bank, int rounds);
+      int group[4];
+      int quiet;
+      for (int g = 0; g < 4; g++) group[g] = take_tag();
+      for (int r = 0; r < rounds; r++) begin
+        quiet = 0;
+        while (quiet < 4) begin
+          if (dut_out.disp_ready === 1'b1) begin
+            int s1 = chance(30) ? ready_vtag() : -1;
+            drv.disp[0] = make_uop(bank, -1, s1, -1, -1, 1, 64'(group[urange(0, 3)]));
+            quiet = 0;
+          end else begin
+            quiet++;
+          end
+          tick();
+        end
+        expect_depth(bank, DEPTH - 1, "age fill");
+        if (r == rounds - 1) begin
+          for (int g = 0; g < 4; g++) write_back(group[g], g);
+        end else if (r % 6 == 5) begin
+          for (int g = 0; g < 4; g++) begin
+            write_back(group[g], g);
+            group[g] = take_tag();
+          end
+          tick();
+          idle(urange(2, 8));
+        end else begin
+          int first = urange(0, 3);
+          int second = chance(30) ? (first + urange(1, 3)) % 4 : first;
+          write_back(group[first], 0);
+          write_back(group[second], 1);
+          group[first] = take_tag();
+          group[second] = take_tag();
+          tick();
+          idle(urange(2, 8));
+        end
+      end
+      wait_idle(600);
+    endtask
+
+    // --------------------------------------------------------------------------
+    // Deepest entry left alone
+    // --------------------------------------------------------------------------
+
+    // Entry 22 alone in its bank, waking late
+    task lone_deep_entry(int bank);
+      disp_lane_t p;
+      int shallow;
+      int deep;
+      int vd;
+      vd = pick_vd(0);
+      p = make_uop((bank + 1) % NUM_BANKS, vd, -1, -1, -1, 0, rnd64());
+      vu_hold[p.uop_id] = 1;
+      send(p);
+      wait_held(p.uop_id);
+      shallow = take_tag();
+      deep = take_tag();
+      for (int k = 0; k < DEPTH - 1; k++) begin
+        if (k < DEPTH - 2) send(make_uop(bank, -1, -1, -1, -1, 1, 64'(shallow)));
+        else send(make_uop(bank, -1, -1, k % 2 ? vd : -1, k % 2 ? -1 : vd, 1, 64'(deep)));
+      end
+      idle(2);
+      expect_depth(bank, DEPTH - 1, "lone fill");
+      write_back(shallow);
+      idle(40);
+      expect_depth(bank, 1, "lone entry");
+      write_back(deep);
+      idle(12);
+      expect_condition(vector_release(p.uop_id), "held producer not released");
+      wait_idle();
+    endtask
+
+    // --------------------------------------------------------------------------
+    // Branch masks in a full bank
+    // --------------------------------------------------------------------------
+
+    int     open_order[$];
+    longint open_reuse_at[MASK_W];
+
+    function bit [MASK_W-1:0] open_mask();
+      bit [MASK_W-1:0] m = '0;
+      foreach (open_order[i]) m[open_order[i]] = 1;
+      return m;
+    endfunction
+
+    // Open or resolve one branch
+    function void step_branches(int open_percent, int resolve_percent);
+      if (open_order.size() > 0 && chance(resolve_percent)) begin
+        int pos = urange(0, open_order.size() - 1);
+        int b = open_order[pos];
+        open_order.delete(pos);
+        open_reuse_at[b] = cycle + 1;
+        drv.cancel.resolve_valid = 1;
+        drv.cancel.resolve_mask = 6'b1 << b;
+      end else if (chance(open_percent)) begin
+        int start = urange(0, MASK_W - 1);
+        bit [MASK_W-1:0] m = open_mask();
+        for (int k = 0; k < MASK_W; k++) begin
+          int b = (start + k) % MASK_W;
+          if (!m[b] && open_reuse_at[b] <= cycle) begin
+            open_order.push_back(b);
+            break;
+          end
+        end
+      end
+    endfunction
+
+    // Kill of a branch and every younger one
+    function void kill_branch(int pos);
+      drv.cancel.kill_valid = 1;
+      drv.cancel.kill_mask = 6'b1 << open_order[pos];
+      while (open_order.size() > pos) open_reuse_at[open_order.pop_back()] = cycle + 2;
+    endfunction
+
+    // With a CTRL value given, the last micro-op that the credit allows
+    // carries the enabling write on lane 1. A disabled full bank would
+    // otherwise keep the link low for good.
+    task fill_masked(int bank, int tag, int enable = -1);
+      int quiet = 0;
+      int sent = 0;
+      int have = used_entries(bank);
+      while (quiet < 4) begin
+        bit last = 0;
+        step_branches(40, 25);
+        if (dut_out.disp_ready === 1'b1) begin
+          drv.disp[0] = make_uop(bank, -1, -1, -1, -1, tag >= 0, tag >= 0 ? 64'(tag) : rnd64(), open_mask());
+          if (enable >= 0 && have + sent == DEPTH - 2) begin
+            drv.disp[1] = make_config(1, CFG_ADDR_CTRL, 64'(enable));
+            last = 1;
+          end
+          sent++;
+          quiet = 0;
+        end else begin
+          quiet++;
+        end
+        tick();
+        if (last) begin
+          tick();
+          break;
+        end
+      end
+      expect_depth(bank, DEPTH - 1, "masked fill");
+    endtask
+
+    task resolve_all_but(int keep);
+      while (open_order.size() > keep) begin
+        step_branches(0, 100);
+        tick();
+      end
+    endtask
+
+    // Kill of resolved branches, which removes nothing
+    task kill_resolved();
+      drv.cancel.kill_valid = 1;
+      drv.cancel.kill_mask = ~open_mask();
+      for (int b = 0; b < MASK_W; b++) if (drv.cancel.kill_mask[b]) open_reuse_at[b] = cycle + 2;
+      tick();
+    endtask
+
+    // Even rounds hold the entries on one scalar tag until the end. Odd
+    // rounds disable issue and enable it as the bank fills, so the entries
+    // issue in age order under resolves.
+    task full_mask_rounds(int bank, int rounds);
+      for (int b = 0; b < MASK_W; b++) open_reuse_at[b] = 0;
+      for (int r = 0; r < rounds; r++) begin
+        open_order.delete();
+        if (r % 2 == 0) begin
+          int tag = take_tag();
+          fill_masked(bank, tag);
+          idle(2);
+          if (open_order.size() > 0) begin
+            int pos = urange(0, open_order.size() - 1);
+            drv.cancel.resolve_valid = 1;
+            drv.cancel.resolve_mask = 6'b1 << open_order[pos];
+            open_reuse_at[open_order[pos]] = cycle + 2;
+            open_order.delete(pos);
+            tick();
+            idle(urange(0, 2));
+            kill_resolved();
+            idle(2);
+          end
+          if (open_order.size() > 0) begin
+            kill_branch(urange(0, open_order.size() - 1));
+            tick();
+            fill_masked(bank, tag);
+            idle(2);
+          end
+          resolve_all_but(1);
+          idle(2);
+          kill_resolved();
+          write_back(tag);
+          tick();
+          idle(urange(4, 12));
+        end else begin
+          write_ctrl(4'hf & ~(4'b1 << bank));
+          fill_masked(bank, -1, 4'hf);
+          resolve_all_but(1);
+          kill_resolved();
+          idle(urange(2, 10));
+        end
+        resolve_all_but(0);
+        wait_idle(600);
+      end
+    endtask
+
+    // --------------------------------------------------------------------------
+    // Replays of the upper slots
+    // --------------------------------------------------------------------------
+
+    // Padding in two banks takes slots 0 to 15, so the seven targets take
+    // slots 16 to 22 at entries offset to offset + 6. Each target is replayed
+    // alone, so only its own replay keeps it from a grant.
+    task upper_slot_replays(int bank, int offset);
+      int pad_tag = take_tag();
+      int filler_tag = take_tag();
+      int targets[7];
+      int ids[7];
+      for (int k = 0; k < offset; k++) send(make_uop(bank, -1, -1, -1, -1, 1, 64'(pad_tag)));
+      for (int k = offset; k < 16; k++)
+        send(make_uop((bank + 1) % NUM_BANKS, -1, -1, -1, -1, 1, 64'(filler_tag)));
+      for (int k = 0; k < 7; k++) begin
+        disp_lane_t d;
+        targets[k] = take_tag();
+        d = make_uop(bank, -1, -1, -1, -1, 1, 64'(targets[k]));
+        ids[k] = d.uop_id;
+        send(d);
+      end
+      idle(2);
+      expect_condition(model.free_slots() == 1, "upper slots not all in use");
+      for (int n = 0; n < 7; n++) begin
+        int k = (n * 3 + offset) % 7;
+        logic [63:0] value = rnd64();
+        write_back(targets[k]);
+        tick();
+        drv.cancel.replay_valid = 1;
+        drv.cancel.replay_tag = targets[k];
+        tick();
+        idle(urange(4, 6));
+        expect_condition(!seen_count.exists(ids[k]), "replayed target issued");
+        expect_scalar[ids[k]] = value;
+        wb_drive(urange(0, NUM_WB - 1), targets[k], value);
+        tick();
+        wait_until_issued(ids[k], 20);
+      end
+      write_back(pad_tag, 0);
+      write_back(filler_tag, 1);
+      tick();
+      wait_idle(600);
+    endtask
+
+    // --------------------------------------------------------------------------
+    // Vector wakeup of every source at every entry
+    // --------------------------------------------------------------------------
+
+    // Consumers of three held producers each fill the bank, and the
+    // producers complete one a bus each cycle. The bus of a source turns
+    // with the round number.
+    task wakeup_round(int bank, int round);
+      int ids[PRODUCERS];
+      int vds[PRODUCERS];
+      int quiet = 0;
+      int count = 0;
+      int offset = 3 * urange(0, PRODUCERS / 3 - 1);
+      for (int p = 0; p < PRODUCERS; p++) begin
+        disp_lane_t d;
+        vds[p] = pick_vd(round % 2 == 0);
+        d = make_uop((bank + 2) % NUM_BANKS, vds[p], -1, -1, -1, 0, rnd64());
+        ids[p] = d.uop_id;
+        vu_hold[ids[p]] = 1;
+        send(d);
+      end
+      for (int p = 0; p < PRODUCERS; p++) wait_held(ids[p]);
+      while (quiet < 4) begin
+        if (dut_out.disp_ready === 1'b1) begin
+          int base = 3 * count + offset;
+          drv.disp[0] = make_uop(bank, -1, vds[base % PRODUCERS], vds[(base + 1) % PRODUCERS],
+                                 vds[(base + 2) % PRODUCERS], 0, rnd64());
+          count++;
+          quiet = 0;
+        end else begin
+          quiet++;
+        end
+        tick();
+      end
+      expect_depth(bank, DEPTH - 1, "wakeup fill");
+      for (int step = 0; step < PRODUCERS / 3; step++) begin
+        for (int bus = 0; bus < NUM_VC; bus++) begin
+          for (int p = 0; p < PRODUCERS; p++) begin
+            if ((p + round) % NUM_VC == bus && p / NUM_VC == step)
+              expect_condition(vector_release_on(ids[p], bus), "held producer not released");
+          end
+        end
+        tick();
+        idle(urange(0, 2));
+      end
+      wait_idle(600);
+    endtask
+
+    // --------------------------------------------------------------------------
+    // Speculative configuration behind older entries
+    // --------------------------------------------------------------------------
+
+    // Packet behind a held head, on either lane
+    // Packet at every commit-queue index, at the head
+    task speculative_config_sweep();
+      disp_lane_t packet;
+      longint start;
+      for (int n = 0; n < CQ_DEPTH + 2; n++) begin
+        packet = make_config(chance(50), chance(50) ? CFG_ADDR_CTRL : CFG_ADDR_ID, 64'h0, 6'b1 << urange(0, 5));
+        expect_word[packet.uop_id] = 0;
+        allow_speculative_config = 1;
+        if (chance(50)) send(packet, make_uop(urange(0, 3), -1, -1, -1, -1, 0, rnd64()));
+        else send(packet);
+        allow_speculative_config = 0;
+        start = cycle;
+        while (!model.cq_stop) begin
+          if (cycle - start > 20) fail("speculative configuration packet did not stop retire");
+          tick();
+        end
+        drv.cancel.flush = 1;
+        tick();
+      end
+      wait_idle();
+    endtask
+
+    // Packet at every index outside the head pair. A case takes three
+    // indices, which is prime to 128, so the cases reach every index.
+    task speculative_config_deep_sweep();
+      disp_lane_t packet;
+      disp_lane_t head;
+      int tag;
+      longint start;
+      for (int n = 0; n < CQ_DEPTH + 2; n++) begin
+        tag = take_tag();
+        head = make_uop(n % NUM_BANKS, -1, -1, -1, -1, 1, 64'(tag));
+        send(head, make_uop((n + 1) % NUM_BANKS, -1, -1, -1, -1, 0, rnd64()));
+        packet = make_config(chance(50), chance(50) ? CFG_ADDR_CTRL : CFG_ADDR_ID, 64'h0, 6'b1 << urange(0, 5));
+        expect_word[packet.uop_id] = 0;
+        allow_speculative_config = 1;
+        send(packet);
+        allow_speculative_config = 0;
+        idle(urange(1, 3));
+        write_back(tag);
+        start = cycle;
+        while (!model.cq_stop) begin
+          if (cycle - start > 30) fail("speculative configuration packet did not stop retire");
+          tick();
+        end
+        drv.cancel.flush = 1;
+        tick();
+      end
+      wait_idle();
+    endtask
+
+    task late_config_exceptions();
+      disp_lane_t head;
+      disp_lane_t packet;
+      int lane;
+      for (int c = 0; c < 4; c++) begin
+        lane = c % 2;
+        head = make_uop(c, -1, -1, -1, -1, 0, rnd64());
+        vu_hold[head.uop_id] = 1;
+        send(head);
+        for (int k = 0; k < 3 + c / 2; k++) send(make_uop(k % NUM_BANKS, -1, -1, -1, -1, 0, rnd64()));
+        packet = make_config(chance(50), chance(50) ? CFG_ADDR_CTRL : CFG_ADDR_ID, 64'h0, 6'b1 << urange(0, 5));
+        expect_word[packet.uop_id] = 0;
+        allow_speculative_config = 1;
+        if (lane == 0) send(packet, make_uop(c, -1, -1, -1, -1, 0, rnd64()));
+        else send(make_uop(c, -1, -1, -1, -1, 0, rnd64()), packet);
+        allow_speculative_config = 0;
+        send(make_uop((c + 1) % NUM_BANKS, -1, -1, -1, -1, 0, rnd64()));
+        idle(10);
+        expect_condition(vector_release(head.uop_id), "held micro-op not released");
+        idle(12);
+        expect_condition(model.cq_stop, "speculative configuration packet retired without its exception");
+        drv.cancel.flush = 1;
+        tick();
+        wait_idle();
+      end
     endtask
 
     task run(string name, int seed);
@@ -2120,6 +2597,7 @@ package viq_bench_pkg;
       last_vd = -1;
       generating = 0;
       workload_pair = 0;
+      tag_counter = 0;
       for (int i = 0; i < 32; i++) schedule_cycle[i] = -1;
       set_default_knobs();
       scalar_core_reset();
