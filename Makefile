@@ -67,8 +67,8 @@ bench:
 # Continuous integration
 # --------------------------------------------------------------------------
 
-# Mutants join the list once the testbench passes.
-CI_CHECKS = lock,design,bench
+# The testbench passes, so coverage and mutants are judged too.
+CI_CHECKS = lock,design,bench,coverage,mutants
 
 ci-signoff:
 	signoff run $(SIGNOFF) --only $(CI_CHECKS)

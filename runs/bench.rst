@@ -1,0 +1,68 @@
+.. ==========================================================================
+.. bench.rst : record of the testbench, coverage and mutant runs
+.. ==========================================================================
+
+=====================================
+Testbench, coverage and mutant runs
+=====================================
+
+1. Runs
+=======
+
+The sign-off command built the testbench in Verilator and ran its twelve
+runs, then its coverage and mutant checks, with
+``signoff run signoff/viq.toml --only lock,design,bench,coverage,mutants
+-j 4``. The first run (``build/signoff/mut1``) had ten runs. The second
+(``build/signoff/mut2``) had the twelve runs of commit b86a03d, which added
+two runs that fill one bank to 23 of its 24 entries. The third
+(``build/signoff/tb2_2``) had the directed runs aimed at the survivors of
+the second.
+
+2. Results
+==========
+
+The third run passed every check. The figures of the three runs are
+listed below.
+
+===============================  ==========  ==========  ==========  ==========
+Figure                           Bar         mut1        mut2        tb2_2
+===============================  ==========  ==========  ==========  ==========
+Runs passed                      every run   10 of 10    12 of 12    12 of 12
+Micro-ops per 1,000 cycles       1,990       2,000       1,999       1,999
+Same, every tag at 8 cycles      1,990       2,000       2,000       2,000
+Line coverage                    90%         pass        100%        100%
+Branch coverage                  90%         pass        100%        100%
+Mutants caught, all modules      26 of 30    20          21          27
+Mutants caught, control logic    14 of 20    14          17          18
+Check time, mutants                          637 s       525 s       399 s
+===============================  ==========  ==========  ==========  ==========
+
+3. Survivors and the tests that followed
+========================================
+
+After the second run most survivors sat in high bank entries (7, 19, 22,
+23), in a scalar slot index of 16 or more, in the age-matrix update at
+allocation, in the branch-mask resolve of a deep entry, in one tag bit of
+a wakeup compare, and in the exception flag of a configuration packet
+allocated on lane 0 behind older waiting entries. The directed runs then
+gained bank fills to the credit limit with every entry position refilled,
+resolves and kills of deep entries, wakeups of every source at every entry
+from every bus, replays of slots 16 to 22, and speculative configuration
+packets at every commit-queue index. Each new check was seen to fail once
+on a broken copy of the bench. Six of the nine survivors were then caught.
+
+Three survivors remain, and the reasons below are argued from the
+credit rule of Pearlwort-VIQ interface, section 3.1, not proved on the
+RTL.
+
+* Entry 23 of a bank (two mutants) and a payload write enable held high.
+  The credit rule lets a bank hold 23 entries at most, because the slots
+  bind first, so entry 23 is never allocated and a stray write always
+  lands in a free row.
+* Entry 22 in a bank's free-entry count. Slots and bank entries are freed
+  at the same edges but for one granted entry a bank, so the entry rule
+  never decides ``disp_ready``, and the mutant only loosens it.
+* The odd commit-queue macro written on the falling clock edge. Every
+  input of the macro comes from registers, so the write stores what the
+  next rising edge would, and a read of that row at that edge takes the
+  forwarded data. Zero-delay simulation cannot tell the two apart.
