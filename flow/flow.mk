@@ -43,6 +43,42 @@ $(eval $(call stage,4_place,flow/place.tcl,$(PNR_DIR)/3_scan_swap.def))
 $(eval $(call stage,5_scan_stitch,flow/scan_stitch.tcl,$(PNR_DIR)/4_place.def))
 $(eval $(call stage,6_detail_place,flow/detail_place.tcl,$(PNR_DIR)/5_scan_stitch.def))
 $(eval $(call stage,7_hold_report,flow/hold_report.tcl,$(PNR_DIR)/6_detail_place.def,$(PNR_DIR)/hold_fast.rpt))
+$(eval $(call stage,7_cts,flow/cts.tcl,$(PNR_DIR)/6_detail_place.def))
+$(eval $(call stage,8_route,flow/route.tcl,$(PNR_DIR)/7_cts.def))
+
+# The routing stage also writes the final views
+$(PNR_DIR)/final.def $(PNR_DIR)/final.v: $(PNR_DIR)/8_route.def
+	@test -f $@
+
+# --------------------------------------------------------------------------
+# Timing on extracted parasitics, one session a corner
+# --------------------------------------------------------------------------
+
+TIMING_CORNERS := slow typical fast
+TIMING_REPORTS := $(foreach corner,$(TIMING_CORNERS),$(PNR_DIR)/reports/timing_$(corner).rpt)
+
+$(PNR_DIR)/reports/timing_%.rpt: $(PNR_DIR)/final.def flow/timing_report.tcl $(FLOW_SETTINGS) $(SDC_FILE)
+	@echo "timing: $* corner"
+	@mkdir -p $(@D)
+	@TIMING_CORNER=$* STAGE_IN=$< $(PNR_ENV) $(PNR_RUN) flow/timing_report.tcl > $(PNR_DIR)/timing_$*.log 2>&1 \
+	    || { tail -n 40 $(PNR_DIR)/timing_$*.log; echo "timing at $* failed, see $(PNR_DIR)/timing_$*.log"; exit 1; }
+
+# --------------------------------------------------------------------------
+# GDS
+# --------------------------------------------------------------------------
+
+# The register files have no layout in the kit and stay as empty cells
+GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+GDS_TECH   := $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_LEFS   := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+              $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+              $(foreach macro,fakeregfile_32x46 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+GDS_CELLS  := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(PNR_DIR)/final.gds: $(PNR_DIR)/final.def scripts/merge_gds.py
+	$(GDS_PYTHON) scripts/merge_gds.py --def $< --tech $(GDS_TECH) --top $(DESIGN_NAME) \
+	    $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) \
+	    --allow-empty 'fakeregfile_.*' --out $@
 
 # --------------------------------------------------------------------------
 # Grid estimate, checks and pictures
@@ -71,7 +107,7 @@ $(PNR_DIR)/lib/.done: scripts/strip_macro_power.py
 # --------------------------------------------------------------------------
 
 .PHONY: floorplan pdn place pnr ir-estimate check-floorplan test-check-floorplan \
-        layout-picture macro-power-libs FORCE
+        layout-picture macro-power-libs cts route timing gds final FORCE
 FORCE:
 
 floorplan: $(PNR_DIR)/1_floorplan.def
@@ -79,6 +115,11 @@ pdn: $(PNR_DIR)/2_pdn.def
 place: $(PNR_DIR)/6_detail_place.def
 $(PLACED_NETLIST): $(PNR_DIR)/6_detail_place.def
 pnr: $(PNR_DIR)/6_detail_place.def $(PNR_DIR)/hold_fast.rpt
+cts: $(PNR_DIR)/7_cts.def
+route: $(PNR_DIR)/final.def
+timing: $(TIMING_REPORTS)
+gds: $(PNR_DIR)/final.gds
+final: gds timing
 ir-estimate: $(PNR_DIR)/ir_estimate/ir_estimate.rpt
 check-floorplan: $(PNR_DIR)/floorplan_check.ok
 layout-picture: $(PNR_DIR)/$(DESIGN_NAME)_placed.png

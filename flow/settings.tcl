@@ -28,8 +28,9 @@ foreach master $macro_masters {
 }
 
 # Corner letters as the kit's Liberty file names spell them
-set corner_tag(slow) SS
-set corner_tag(fast) FF
+set corner_tag(slow)    SS
+set corner_tag(typical) TT
+set corner_tag(fast)    FF
 
 proc corner_libs {corner} {
     global platform_dir vt_flavours vt_names corner_tag macro_libs
@@ -46,14 +47,24 @@ proc corner_libs {corner} {
     return [concat $libs $macro_libs]
 }
 
-proc read_views {corner} {
+# One corner, or several in one session, each with its own Liberty
+proc read_views {corners} {
     global tech_lef cell_lefs macro_lefs
     read_lef $tech_lef
     foreach lef [concat $cell_lefs $macro_lefs] {
         read_lef $lef
     }
-    foreach lib [corner_libs $corner] {
-        read_liberty $lib
+    if {[llength $corners] == 1} {
+        foreach lib [corner_libs $corners] {
+            read_liberty $lib
+        }
+        return
+    }
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach lib [corner_libs $corner] {
+            read_liberty -corner $corner $lib
+        }
     }
 }
 
@@ -172,7 +183,54 @@ set place_density    0.62
 set max_displacement {200 100}
 
 # --------------------------------------------------------------------------
-# Shared steps
+# Clock tree
+# --------------------------------------------------------------------------
+
+set clock_name          core_clk
+set port_buffer_cell    BUFx4_ASAP7_75t_L
+set trunk_cell          BUFx24_ASAP7_75t_L
+set tap_cell            BUFx16f_ASAP7_75t_L
+set macro_clock_cell    BUFx12f_ASAP7_75t_L
+set delay_cell          BUFx4_ASAP7_75t_L
+set clock_cells         {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_wire_layer    M5
+set trunk_rule          clock_trunk
+set trunk_rule_layers   M4:M7
+set leaf_cluster_size   24
+set leaf_cluster_span   25.0
+# gate beside its band's tap, west of it (um)
+set gate_offset         2.0
+# least shortfall of a branch that earns a delay buffer (ps)
+set branch_tolerance    8
+set balance_passes      8
+
+# Limits at every register and macro clock pin (ps)
+set insertion_limit     350
+set skew_limit          80
+set port_spread_limit   55
+set clock_slew_limit    60
+
+# Hold margin over the 8 ps uncertainty, at every corner (ps)
+set hold_margin         5
+
+# --------------------------------------------------------------------------
+# Routing
+# --------------------------------------------------------------------------
+
+set route_adjustment    0.25
+set route_bottom_layer  M2
+set route_top_layer     M7
+# Each flavour has its own decap and fill cells
+set fill_cells {}
+foreach vt $vt_flavours {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$vt
+    }
+}
+set extraction_rules    $platform_dir/rcx_patterns.rules
+
+# --------------------------------------------------------------------------
+# Common steps
 # --------------------------------------------------------------------------
 
 # Every object query of the constraints must match something. The timer
@@ -215,9 +273,9 @@ proc check_constraints {} {
 # timed at the core clock and get hold repair
 set ::viq_scan_free 1
 
-proc read_stage {corner def} {
+proc read_stage {corners def} {
     global platform_dir dont_use_cells signal_layers clock_layers
-    read_views $corner
+    read_views $corners
     read_def $def
     read_constraints $::env(SDC_FILE)
     source $platform_dir/setRC.tcl
@@ -232,8 +290,158 @@ proc connect_supplies {} {
     global_connect
 }
 
+# Repairs size and remove cells that were put in by hand, so the trunk,
+# taps, delay buffers, bank gates and port buffers are kept as they are
+proc protect_cells {} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[string match clock_* $name] || [string match port_buffer_* $name]
+                || [string match ICG* [[$inst getMaster] getName]]} {
+            set_dont_touch [get_cells $name]
+        }
+    }
+}
+
 proc save_stage {name} {
     set base [file join $::env(PNR_DIR) $name]
     write_db $base.odb
     write_def $base.def
+}
+
+# --------------------------------------------------------------------------
+# Clock figures
+# --------------------------------------------------------------------------
+
+# Clock pins of every register and macro; clock gates are no sinks
+proc clock_sinks {} {
+    set block [ord::get_db_block]
+    set sinks {}
+    foreach pin [all_registers -clock_pins] {
+        set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            continue
+        }
+        if {[[$inst getMaster] isBlock]} {
+            foreach macro_pin [get_pins -of_objects [get_cells -of_objects $pin]] {
+                if {[get_property $macro_pin is_clock]} {
+                    dict set sinks [get_full_name $macro_pin] $macro_pin
+                }
+            }
+        } else {
+            dict set sinks [get_full_name $pin] $pin
+        }
+    }
+    return $sinks
+}
+
+# Early and late arrival of the rising clock edge at a pin (ps). A session
+# with one corner has no corner names.
+proc clock_arrival {pin corner} {
+    set scene [expr {[llength [sta::corners]] > 1 ? [list -scene $corner] : {}}]
+    with_output_to_variable text {report_arrival {*}$scene -digits 3 $pin}
+    set pattern "\\($::clock_name \\^\\) r (\\S+):(\\S+)"
+    if {![regexp $pattern $text -> early late] || ![string is double -strict $early]} {
+        return {}
+    }
+    return [list $early $late]
+}
+
+# Clock pins of the registers next to the ports, through buffers only
+proc port_register_pins {sinks} {
+    set by_inst {}
+    dict for {name pin} $sinks {
+        dict set by_inst [get_full_name [get_cells -of_objects $pin]] $name
+    }
+    set inputs {}
+    foreach port [all_inputs] {
+        if {[get_full_name $port] ni [list $::clock_pin scan_en]} {
+            lappend inputs $port
+        }
+    }
+    set found {}
+    foreach pin [concat [get_fanout -from $inputs -endpoints_only] \
+                     [get_fanin -to [all_outputs] -startpoints_only]] {
+        if {[get_property $pin is_port]} {
+            continue
+        }
+        set inst [get_full_name [get_cells -of_objects $pin]]
+        if {[dict exists $by_inst $inst]} {
+            dict set found [dict get $by_inst $inst] 1
+        }
+    }
+    return [dict keys $found]
+}
+
+# Insertion delay, skew, port-register spread and clock-pin slew at one
+# corner. Arrivals are taken midway between early and late, as sign-off
+# measures them; the late figure is given beside.
+proc report_clock_pins {corner file} {
+    set sinks [clock_sinks]
+    set arrivals {}
+    set worst_late 0.0
+    set worst_slew 0.0
+    set worst_slew_pin ""
+    set unclocked {}
+    dict for {name pin} $sinks {
+        set times [clock_arrival $pin $corner]
+        if {$times eq ""} {
+            lappend unclocked $name
+            continue
+        }
+        lassign $times early late
+        dict set arrivals $name [expr {($early + $late) / 2.0}]
+        set worst_late [expr {max($worst_late, $late)}]
+        set slew [get_property $pin slew_max]
+        if {$slew > $worst_slew} {
+            set worst_slew $slew
+            set worst_slew_pin $name
+        }
+    }
+    set values [dict values $arrivals]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set latest [tcl::mathfunc::max {*}$values]
+    set earliest [tcl::mathfunc::min {*}$values]
+    foreach name [dict keys $arrivals] {
+        if {[dict get $arrivals $name] == $latest} { set latest_pin $name }
+        if {[dict get $arrivals $name] == $earliest} { set earliest_pin $name }
+    }
+
+    set ports [port_register_pins $sinks]
+    set spread 0.0
+    set spread_pin ""
+    foreach name $ports {
+        if {[dict exists $arrivals $name]} {
+            set gap [expr {abs([dict get $arrivals $name] - $mean)}]
+            if {$gap > $spread} {
+                set spread $gap
+                set spread_pin $name
+            }
+        }
+    }
+
+    set figures [list \
+        insertion   $latest                         $::insertion_limit   $latest_pin \
+        skew        [expr {$latest - $earliest}]    $::skew_limit        "$earliest_pin to $latest_pin" \
+        port_spread $spread                         $::port_spread_limit $spread_pin \
+        slew        $worst_slew                     $::clock_slew_limit  $worst_slew_pin]
+    set report [open $file w]
+    puts $report "Clock pins of $::design at the $corner corner"
+    puts $report ""
+    puts $report [format "%-32s %8d" "register and macro clock pins" [dict size $arrivals]]
+    puts $report [format "%-32s %8d" "port registers" [llength $ports]]
+    puts $report [format "%-32s %8d" "pins the clock does not reach" [llength $unclocked]]
+    puts $report [format "%-32s %8.1f ps" "mean arrival" $mean]
+    puts $report [format "%-32s %8.1f ps" "earliest arrival" $earliest]
+    puts $report [format "%-32s %8.1f ps" "latest arrival, late edge" $worst_late]
+    puts $report ""
+    puts $report [format "%-12s %9s %7s %-5s  %s" figure ps limit "" pin]
+    foreach {figure value limit pin} $figures {
+        set verdict [expr {$value <= $limit ? "met" : "OVER"}]
+        puts $report [format "%-12s %9.1f %7d %-5s  %s" $figure $value $limit $verdict $pin]
+    }
+    foreach name [lrange $unclocked 0 19] {
+        puts $report "unclocked $name"
+    }
+    close $report
+    return $figures
 }

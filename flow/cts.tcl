@@ -1,0 +1,466 @@
+# ==========================================================================
+# cts.tcl : clock trunk, taps, gates and leaf trees of viq
+# ==========================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $thread_count
+
+read_stage {slow fast} $::env(STAGE_IN)
+set out   $::env(PNR_DIR)
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc um {value} {
+    return [expr {double($value) / $::dbu}]
+}
+
+proc pin_xy {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    return [list $x $y]
+}
+
+proc pin_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# --------------------------------------------------------------------------
+# Clock sinks by query
+# --------------------------------------------------------------------------
+
+set clock_net [[$block findBTerm $clock_pin] getNet]
+if {$clock_net eq "NULL"} {
+    error "clock port $clock_pin drives no net"
+}
+
+set free_pins  {}
+set cq_pins    {}
+foreach iterm [$clock_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+        continue
+    }
+    set inst   [$iterm getInst]
+    set master [$inst getMaster]
+    if {[string match ICG* [$master getName]]} {
+        if {![regexp {^u_bank([0-9]+)[./]} [$inst getName] -> bank]} {
+            error "clock gate [$inst getName] lies in no bank"
+        }
+        if {[info exists gate($bank)]} {
+            error "bank $bank has two clock gates, [$gate($bank) getName] and [$inst getName]"
+        }
+        set gate($bank) $inst
+    } elseif {[$master isBlock]} {
+        lappend cq_pins $iterm
+    } else {
+        lappend free_pins $iterm
+    }
+}
+if {[lsort [array names gate]] ne {0 1 2 3}} {
+    error "clock gates found for banks [lsort [array names gate]], expected 0 to 3"
+}
+
+# Each gate clocks its bank's entries, age matrix and payload macros
+foreach bank {0 1 2 3} {
+    set gated_net($bank) [[$gate($bank) findITerm GCLK] getNet]
+    set gated_pins($bank) {}
+    set payload_pins($bank) {}
+    foreach iterm [$gated_net($bank) getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            lappend payload_pins($bank) $iterm
+        } else {
+            lappend gated_pins($bank) $iterm
+        }
+    }
+    if {[llength $payload_pins($bank)] == 0} {
+        error "bank $bank gate clocks no payload macro"
+    }
+}
+if {[llength $cq_pins] == 0} {
+    error "the free-running clock reaches no commit-queue macro"
+}
+
+# --------------------------------------------------------------------------
+# Tap regions from the floorplan
+# --------------------------------------------------------------------------
+
+# The west half has a north and a south tap. The east half has one tap
+# per bank band, bank 0 in the south. Each free-running register joins
+# the tap of its region, and each tap stands at the centre of its loads.
+set core     [$block getCoreArea]
+set core_x0  [$core xMin]
+set core_y0  [$core yMin]
+set center_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set center_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set band_height [expr {([$core yMax] - [$core yMin]) / 4.0}]
+
+set taps {west_south west_north bank0 bank1 bank2 bank3}
+foreach tap $taps {
+    set tap_pins($tap) {}
+    set tap_points($tap) {}
+}
+
+proc band_of {y} {
+    set band [expr {int(($y - $::core_y0) / $::band_height)}]
+    return [expr {min(3, max(0, $band))}]
+}
+
+foreach iterm $free_pins {
+    lassign [pin_xy $iterm] x y
+    if {$x < $center_x} {
+        set tap [expr {$y < $center_y ? "west_south" : "west_north"}]
+    } else {
+        set tap bank[band_of $y]
+    }
+    lappend tap_pins($tap) $iterm
+    lappend tap_points($tap) [list $x $y]
+}
+foreach bank {0 1 2 3} {
+    foreach iterm $gated_pins($bank) {
+        lappend tap_points(bank$bank) [pin_xy $iterm]
+    }
+}
+
+foreach tap $taps {
+    if {[llength $tap_pins($tap)] == 0} {
+        error "tap $tap has no free-running registers"
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach point $tap_points($tap) {
+        lassign $point x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $tap_points($tap)]
+    set tap_xy($tap) [list [um [expr {$sum_x / $count}]] [um [expr {$sum_y / $count}]]]
+}
+
+# --------------------------------------------------------------------------
+# Macro clock pins off the tree
+# --------------------------------------------------------------------------
+
+# The tree builder would give the macros a tree of their own, balanced
+# apart from the registers. They are hung on the register trees after it.
+foreach iterm [concat $cq_pins $payload_pins(0) $payload_pins(1) $payload_pins(2) $payload_pins(3)] {
+    $iterm disconnect
+}
+
+# --------------------------------------------------------------------------
+# Trunk
+# --------------------------------------------------------------------------
+
+# Root buffer at the clock pin, and the buffer at the core centre, which
+# drives every tap and gate
+set port_box [[lindex [[$block findBTerm $clock_pin] getBPins] 0] getBBox]
+set root_x   [expr {max([$port_box xMin], $core_x0)}]
+set trunk_points [list \
+    clock_root   clock_trunk $root_x   $core_y0 \
+    clock_center clock_spine $center_x $center_y]
+set trunk_buffers {}
+set net $clock_net
+foreach {name net_name x y} $trunk_points {
+    set buffer [insert_buffer -net [$net getName] -buffer_cell $trunk_cell \
+        -location [list [um $x] [um $y]] -buffer_name $name -net_name $net_name]
+    lappend trunk_buffers $buffer
+    set net [[$buffer findITerm Y] getNet]
+}
+
+# The new net may stand on either side of a buffer, so the output nets
+# are found and named once the trunk is complete
+set trunk_nets {}
+foreach {name net_name x y} $trunk_points buffer $trunk_buffers {
+    set net [[$buffer findITerm Y] getNet]
+    $net rename $net_name
+    lappend trunk_nets $net
+}
+
+# --------------------------------------------------------------------------
+# Taps and gates
+# --------------------------------------------------------------------------
+
+foreach tap $taps {
+    set buffer [insert_buffer -load_pins [lmap iterm $tap_pins($tap) {pin_name $iterm}] \
+        -buffer_cell $tap_cell -location $tap_xy($tap) \
+        -buffer_name clock_tap_$tap -net_name clock_$tap]
+    set tap_net($tap) [[$buffer findITerm Y] getNet]
+    set tap_inst($tap) $buffer
+}
+
+# Each gate stands beside its band's tap, in place of the tap buffer level
+foreach bank {0 1 2 3} {
+    lassign $tap_xy(bank$bank) x y
+    set x [expr {$x - $gate_offset}]
+    $gate($bank) setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $gate($bank) setPlacementStatus PLACED
+}
+detailed_placement -max_displacement $max_displacement
+
+# --------------------------------------------------------------------------
+# Trunk rule
+# --------------------------------------------------------------------------
+
+create_ndr -name $trunk_rule -width [list $trunk_rule_layers *2] -spacing [list $trunk_rule_layers *2]
+foreach net $trunk_nets {
+    assign_ndr -ndr $trunk_rule -net [$net getName]
+}
+
+# --------------------------------------------------------------------------
+# Leaf trees
+# --------------------------------------------------------------------------
+
+set_wire_rc -clock -layer $clock_wire_layer
+
+set leaf_roots {}
+foreach tap $taps {
+    lappend leaf_roots [$tap_net($tap) getName]
+}
+foreach bank {0 1 2 3} {
+    lappend leaf_roots [$gated_net($bank) getName]
+}
+
+clock_tree_synthesis -clk_nets $leaf_roots \
+    -buf_list $clock_cells \
+    -sink_clustering_size $leaf_cluster_size \
+    -sink_clustering_max_diameter $leaf_cluster_span
+
+# --------------------------------------------------------------------------
+# Macros onto the register trees
+# --------------------------------------------------------------------------
+
+# Each macro clock pin gets its own buffer, fed from the net above the leaf
+# buffer nearest to the macro, so that it sits at the depth of the
+# registers. A macro pin loads a leaf as much as some 40 registers.
+proc leaf_buffers {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master isSequential] || [string match ICG* [$master getName]]} {
+            continue
+        }
+        set output [$inst findITerm Y]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+            continue
+        }
+        set below [leaf_buffers [$output getNet]]
+        if {[llength $below] == 0} {
+            lappend found [list $inst $net]
+        } else {
+            lappend found {*}$below
+        }
+    }
+    return $found
+}
+
+proc hang_macros {pins root_net prefix} {
+    set leaves [leaf_buffers $root_net]
+    if {[llength $leaves] == 0} {
+        error "tree on [$root_net getName] has no leaf buffer for $prefix"
+    }
+    set by_macro {}
+    foreach iterm $pins {
+        dict lappend by_macro [$iterm getInst] $iterm
+    }
+    set count 0
+    dict for {macro macro_pins} $by_macro {
+        lassign [pin_xy [lindex $macro_pins 0]] px py
+        set best_distance ""
+        foreach leaf $leaves {
+            lassign $leaf inst net
+            set box [$inst getBBox]
+            set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $px) + abs(([$box yMin] + [$box yMax]) / 2 - $py)}]
+            if {$best_distance eq "" || $distance < $best_distance} {
+                set best $leaf
+                set best_distance $distance
+            }
+        }
+        set parent_net [lindex $best 1]
+        foreach iterm $macro_pins {
+            $iterm connect $parent_net
+            lassign [pin_xy $iterm] px py
+            insert_buffer -load_pins [list [pin_name $iterm]] -buffer_cell $::macro_clock_cell \
+                -location [list [expr {[um $px] - 1.5}] [um $py]] \
+                -buffer_name ${prefix}_$count -net_name ${prefix}_net_$count
+            incr count
+        }
+    }
+}
+
+foreach bank {0 1 2 3} {
+    hang_macros $payload_pins($bank) $gated_net($bank) clock_payload$bank
+}
+hang_macros $cq_pins $tap_net(west_north) clock_commit_queue
+detailed_placement -max_displacement $max_displacement
+connect_supplies
+
+# --------------------------------------------------------------------------
+# Clock nets
+# --------------------------------------------------------------------------
+
+# Nets made by hand above the leaf trees are signal nets until marked, and
+# would then be estimated and routed as such.
+proc mark_clock_nets {net} {
+    $net setSigType CLOCK
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock]} {
+            continue
+        }
+        if {[string match ICG* [$master getName]]} {
+            set output [[$iterm getInst] findITerm GCLK]
+        } elseif {[$master isSequential]} {
+            continue
+        } else {
+            set output [[$iterm getInst] findITerm Y]
+        }
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+            mark_clock_nets [$output getNet]
+        }
+    }
+}
+mark_clock_nets $clock_net
+
+# --------------------------------------------------------------------------
+# Branch balance
+# --------------------------------------------------------------------------
+
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+
+# The tree builder balances each tap's tree alone, and a gate is slower
+# than the tap buffer it stands in for. Early branches therefore get delay
+# buffers ahead of their tap or gate, until every branch's mean arrival at
+# the slow corner lies within half a buffer delay of the latest branch as
+# built. That target stays fixed, so that an overshoot moves no branch.
+foreach tap $taps {
+    set branch_root($tap) [$tap_inst($tap) findITerm A]
+    set branch_pins($tap) $tap_pins($tap)
+}
+lappend branch_pins(west_north) {*}$cq_pins
+foreach bank {0 1 2 3} {
+    set branch_root(gate$bank) [$gate($bank) findITerm CLK]
+    set branch_pins(gate$bank) [concat $gated_pins($bank) $payload_pins($bank)]
+}
+set branches [lsort [array names branch_root]]
+
+# Each branch first gets a buffer of its own on the spine. Padding then
+# goes in behind it, so that the spine's load, and with it every other
+# branch's arrival, stays as it was measured.
+foreach branch $branches {
+    set root $branch_root($branch)
+    lassign [pin_xy $root] x y
+    insert_buffer -load_pins [list [pin_name $root]] -buffer_cell $delay_cell \
+        -location [list [expr {[um $x] - 1.0}] [um $y]] \
+        -buffer_name clock_branch_$branch -net_name clock_branch_$branch
+}
+
+proc branch_means {} {
+    estimate_parasitics -placement
+    set means {}
+    foreach branch $::branches {
+        set sum 0.0
+        set count 0
+        foreach iterm $::branch_pins($branch) {
+            set times [clock_arrival [get_pins [pin_name $iterm]] slow]
+            if {$times ne ""} {
+                set sum [expr {$sum + [tcl::mathop::+ {*}$times] / 2.0}]
+                incr count
+            }
+        }
+        if {$count == 0} {
+            error "clock reaches no register of branch $branch"
+        }
+        dict set means $branch [expr {$sum / $count}]
+    }
+    return $means
+}
+
+set balance [open [file join $out clock_branches.rpt] w]
+puts $balance [format "%-6s %-12s %10s %10s %8s" pass branch "mean (ps)" "late by" padded]
+set delay_count 0
+set step 20.0
+set previous {}
+for {set pass 0} {$pass <= $balance_passes} {incr pass} {
+    set means [branch_means]
+    if {$pass == 0} {
+        set latest [tcl::mathfunc::max {*}[dict values $means]]
+    }
+
+    # Delay of one buffer, as the last pass added it
+    set gains {}
+    foreach branch $previous {
+        lappend gains [expr {[dict get $means $branch] - [dict get $last_means $branch]}]
+    }
+    if {[llength $gains] > 0} {
+        set step [expr {[tcl::mathop::+ {*}$gains] / [llength $gains]}]
+    }
+
+    set previous {}
+    dict for {branch mean} $means {
+        set short [expr {$latest - $mean}]
+        set pad [expr {$short > max($branch_tolerance, $step / 2) && $pass < $balance_passes}]
+        puts $balance [format "%-6d %-12s %10.1f %10.1f %8s" $pass $branch $mean $short [expr {$pad ? "yes" : ""}]]
+        if {!$pad} {
+            continue
+        }
+        set root $branch_root($branch)
+        lassign [pin_xy $root] x y
+        insert_buffer -load_pins [list [pin_name $root]] -buffer_cell $delay_cell \
+            -location [list [expr {[um $x] - 1.0}] [um $y]] \
+            -buffer_name clock_delay_$branch -net_name clock_delay_$branch
+        lappend previous $branch
+        incr delay_count
+    }
+    set last_means $means
+    if {[llength $previous] == 0} {
+        break
+    }
+}
+puts $balance "delay buffers: $delay_count"
+close $balance
+mark_clock_nets $clock_net
+detailed_placement -max_displacement $max_displacement
+
+# --------------------------------------------------------------------------
+# Timing repair on the built tree
+# --------------------------------------------------------------------------
+
+protect_cells
+read_constraints $::env(SDC_FILE)
+estimate_parasitics -placement
+
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement -max_displacement $max_displacement
+connect_supplies
+
+# --------------------------------------------------------------------------
+# Checks and reports
+# --------------------------------------------------------------------------
+
+check_placement -verbose
+check_constraints
+estimate_parasitics -placement
+foreach corner {slow fast} {
+    report_clock_pins $corner [file join $out clock_$corner.rpt]
+}
+report_worst_slack -max -digits 1 > [file join $out cts_timing.rpt]
+report_tns -digits 1 >> [file join $out cts_timing.rpt]
+report_worst_slack -min -digits 1 >> [file join $out cts_timing.rpt]
+report_tns -min -digits 1 >> [file join $out cts_timing.rpt]
+report_design_area >> [file join $out cts_timing.rpt]
+
+save_stage 7_cts
