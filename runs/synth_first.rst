@@ -95,7 +95,21 @@ that the plan derives for the select loop is therefore not seen at
 synthesis, and the first placement must confirm setup before the depth is
 frozen.
 
-5. Not checked
+5. Choice of DEPTH
+==================
+
+DEPTH 20 comes nearest the planned 50,000 cells (51,490). The design is
+built at DEPTH 24 all the same, because the throughput goal sets it. A
+slot is held r + 4 cycles as ``disp_ready`` counts it (Pearlwort-VIQ
+interface, section 3.1), so two micro-ops a cycle with every tag resolving
+at 8 cycles need 24 slots. DEPTH 20 sustains 1.67 micro-ops a cycle there,
+about 1,667 per 1,000 cycles against the goal of 1,990 that the resolve8
+run is held to (Pearlwort-VIQ design review, R14). No function was added
+or cut to move the count. At DEPTH 24 the testbench gave 1,999 micro-ops
+per 1,000 cycles on the workload run and 2,000 on the resolve8 run
+(sign-off bench check, build/signoff/mut2, RTL of commit b86a03d).
+
+6. Not checked
 ==============
 
 Timing after placement, hold, the clock tree and the SLVT share after
