@@ -85,3 +85,11 @@ clean:
 	rm -rf $(CLEAN_DIRS)
 
 .PHONY: synth synth-sizes floorplan place check-floorplan equiv early bench ci ci-signoff clean
+
+# --------------------------------------------------------------------------
+# Layout picture of the README
+# --------------------------------------------------------------------------
+
+# doc/layout.png is committed, and made again here from the routed GDS
+layout-png: $$(PNR_DIR)/final.gds
+	$(or $(PYTHON_EXE),python3) scripts/layout_picture.py $< doc/layout.png
