@@ -357,11 +357,12 @@ Synthesized cell area (um2)     Core (um2)      Core W x H (um)
 8,000                           19,660          114.5 x 171.7
 10,000                          23,980          126.4 x 189.7
 12,000                          28,270          137.3 x 205.9
-Measured, first synthesis run   to be entered   to be entered
+8,375 (first synthesis run)     20,736          117.07 x 177.12
 ==============================  ==============  ====================
 
-The last row is filled in from the first synthesis run, and the floorplan
-is sized from it.
+The last row is the first synthesis run at DEPTH 24 (the record of the
+first synthesis in ``runs/``), from which the floorplan is sized at run time
+with the taps that the floorplan actually places (3,479 cells, 101 um2).
 
 8.3 Pins
 --------

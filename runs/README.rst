@@ -1,0 +1,98 @@
+.. ==========================================================================
+.. README.rst : table of the runs of viq
+.. ==========================================================================
+
+==================
+Runs of viq
+==================
+
+The runs that decided something are listed below, oldest first, each with
+its record in this folder. Slacks are at the slow corner for setup and at
+the fast corner for hold, in ps. Area is the cell area without the
+register files, in um2. A dash marks a figure that the run does not give.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 8 7 8 9 7 9 18
+
+   * - Run
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - Model checks of the scalar link
+     - model
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``model/README.rst``
+   * - Grid sizing on a stand-in of the outline
+     - floorplan
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``ir_estimate.rst``
+   * - First synthesis, DEPTH 16, 20, 24
+     - synthesis
+     - +1 (estimate)
+     - 0
+     - -
+     - -
+     - -
+     - 8,375
+     - ``synth_first.rst``
+   * - Uniform-activity IR estimate, DEPTH 24
+     - floorplan
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``ir_estimate.rst``
+   * - Testbench, coverage and mutants (three runs)
+     - RTL
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``bench.rst``
+   * - First placement, DEPTH 24
+     - placement
+     - +51.7
+     - 0
+     - -9.9 (before tree)
+     - -
+     - -
+     - -
+     - ``layout_first.rst``
+   * - First clock tree and routing
+     - GDS
+     - +30.7
+     - 0
+     - +3.5
+     - 0 (13 edges over the adjusted capacity)
+     - 0
+     - 11,476 (all cells)
+     - ``layout_first.rst``
+   * - First full sign-off
+     - sign-off
+     - see record
+     - see record
+     - see record
+     - -
+     - see record
+     - -
+     - ``signoff.rst``
