@@ -316,6 +316,10 @@ an edge does not retire at that edge. Once an entry with its exception
 flag retires, nothing more retires until a flush, so lane 1 stays empty
 when lane 0 carries an exception.
 
+An entry allocated on an empty queue is written at the edge at which
+the head pair's words are read. It still retires with its own word, since
+the read then takes the write data (R5 of Pearlwort-VIQ design review).
+
 The entry word is ``{41'b0, old_vd, uop_id}`` for a micro-op (bits 22:16
 and 15:0), the register value for a configuration read and zero for a
 configuration write.
