@@ -57,10 +57,14 @@ floorplan place check-floorplan:
 	@exit 1
 endif
 
-early: $(PLACED_DEF)
+# Sign-off reads the register files' views without power tables, which
+# the flow makes at run time.
+SIGNOFF_VIEWS = $(PNR_DIR)/lib/.done
+
+early: $(PLACED_DEF) $(SIGNOFF_VIEWS)
 	signoff run $(SIGNOFF) --early $(PLACED_DEF)
 
-bench:
+bench: $(SIGNOFF_VIEWS)
 	signoff run $(SIGNOFF) --only lock,design,bench
 
 # --------------------------------------------------------------------------
@@ -70,7 +74,7 @@ bench:
 # The testbench passes, so coverage and mutants are judged too.
 CI_CHECKS = lock,design,bench,coverage,mutants
 
-ci-signoff:
+ci-signoff: $(SIGNOFF_VIEWS)
 	signoff run $(SIGNOFF) --only $(CI_CHECKS)
 
 ci: ci-signoff place equiv early check-floorplan

@@ -182,7 +182,7 @@ SIGNOFF_CHECKS = scan-shift xprop clock-report vt-share utilization ir-maps
 
 # Every check runs even after a failure, so that one run lists them all.
 # The drop maps read the sign-off run's voltage files.
-signoff: final
+signoff: final $(PNR_DIR)/lib/.done
 	@mkdir -p $(CHECK_DIR)
 	@failed=""; \
 	signoff run $(SIGNOFF) > $(CHECK_DIR)/signoff.log 2>&1 || failed="signoff"; \
