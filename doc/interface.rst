@@ -40,8 +40,12 @@ Port               Dir  Bits   Description
 ``rst_n``          in   1      Synchronous reset, active low
 ``scan_en``        in   1      Scan shift enable, low in functional mode
 ``scan_in``        in   16     Scan chain inputs
-``scan_out``       out  16     Scan chain outputs, low until chains are stitched
+``scan_out``       out  16     Scan chain outputs (see below)
 =================  ===  =====  ===================================================
+
+The RTL ties ``scan_out`` low. Once the chains are stitched, each bit
+shows the last flop of its chain, so in functional mode it carries data
+of no defined value and is not part of the functional interface.
 
 2.2 Dispatch link
 -----------------

@@ -53,7 +53,6 @@ package viq_bench_pkg;
     viq_inputs_t      drv;
     viq_outputs_t     dut_out;
     logic [15:0]      scan_in;
-    logic [15:0]      scan_out;
 
     bit               trace;
 
@@ -175,7 +174,6 @@ package viq_bench_pkg;
           compare($sformatf("cmt_l%0d_word", l), e.cmt[l].word, dut_out.cmt[l].word);
         end
       end
-      compare("scan_out", 0, scan_out);
       if (model.protocol_note != "") protocol_error(model.protocol_note);
     endfunction
 
@@ -1106,7 +1104,6 @@ package viq_bench_pkg;
       cycle++;
       @(negedge vif.clk);
       dut_out = vif.out;
-      scan_out = vif.scan_out;
       check_outputs();
       vector_observe();
       retire_observe();
