@@ -45,9 +45,15 @@ $(eval $(call stage,6_detail_place,flow/detail_place.tcl,$(PNR_DIR)/5_scan_stitc
 $(eval $(call stage,7_hold_report,flow/hold_report.tcl,$(PNR_DIR)/6_detail_place.def,$(PNR_DIR)/hold_fast.rpt))
 $(eval $(call stage,7_cts,flow/cts.tcl,$(PNR_DIR)/6_detail_place.def))
 $(eval $(call stage,8_route,flow/route.tcl,$(PNR_DIR)/7_cts.def))
+$(eval $(call stage,9_eco,flow/eco.tcl,$(PNR_DIR)/8_route.odb))
 
-# The routing stage also writes the final views
-$(PNR_DIR)/final.def $(PNR_DIR)/final.v: $(PNR_DIR)/8_route.def
+# The ECO patches the routed database, which keeps the router's wires as
+# they were written
+$(PNR_DIR)/8_route.odb: $(PNR_DIR)/8_route.def
+	@test -f $@
+
+# The ECO stage writes the final views last
+$(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.v: $(PNR_DIR)/9_eco.def
 	@test -f $@
 
 # --------------------------------------------------------------------------
@@ -107,7 +113,7 @@ $(PNR_DIR)/lib/.done: scripts/strip_macro_power.py
 # --------------------------------------------------------------------------
 
 .PHONY: floorplan pdn place pnr ir-estimate check-floorplan test-check-floorplan \
-        layout-picture macro-power-libs cts route timing gds final FORCE
+        layout-picture macro-power-libs cts route eco timing gds final FORCE
 FORCE:
 
 floorplan: $(PNR_DIR)/1_floorplan.def
@@ -116,7 +122,8 @@ place: $(PNR_DIR)/6_detail_place.def
 $(PLACED_NETLIST): $(PNR_DIR)/6_detail_place.def
 pnr: $(PNR_DIR)/6_detail_place.def $(PNR_DIR)/hold_fast.rpt
 cts: $(PNR_DIR)/7_cts.def
-route: $(PNR_DIR)/final.def
+route: $(PNR_DIR)/8_route.def
+eco: $(PNR_DIR)/final.def
 timing: $(TIMING_REPORTS)
 gds: $(PNR_DIR)/final.gds
 final: gds timing
