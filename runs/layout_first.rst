@@ -34,6 +34,10 @@ The core was sized from the synthesized area for 54% utilization with
    die                                   121.392 x 181.440 um
    utilization with growth                  53.1 %
 
+The floorplan check read 53.2% placed utilization, a core of 117.07 x
+177.12 um (height over width 1.513), ten macros with their pins facing
+west, 1,597 pins on their edges and 16 chains of 648 to 649 flops.
+
 At placement, with ideal clocks, OCV derates and the setup uncertainty,
 the worst setup slack at the slow corner was +51.7 ps with no failing
 endpoint, at the commit queue's free count. The worst slack by unit read
