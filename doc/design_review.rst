@@ -226,5 +226,39 @@ directed case of the testbench.
 3. Later rows
 =============
 
-Faults found by the model checks and by later work are added to the table
-as rows.
+Faults found by later work are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 31 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R19
+     - Each scan output was tied low through a port buffer in the
+       synthesized netlist. Stitching moved the port to the chain's last
+       flop but left the buffer driving a net of the port's name, so
+       sign-off's structure check saw two drivers on every ``scan_out``.
+     - medium
+     - The stitching stage removes every driver left without a load, back
+       along its inputs.
+     - Sign-off structure check, run ``full2`` onwards.
+   * - R20
+     - The testbench compared ``scan_out`` with zero in every cycle. On the
+       stitched netlist it shows the chains' last flops, so the workload
+       failed at cycle 2 in gate-level, power and IR runs.
+     - medium
+     - ``scan_out`` is not part of the functional interface once the
+       chains are stitched (Pearlwort-VIQ interface, section 2.1), and the
+       testbench no longer compares it.
+     - Sign-off gate-level simulation, power and IR checks, run ``full3``.
+   * - R21
+     - Sign-off's extraction read one input-port hold path 6.5 ps worse than
+       the flow's, -0.67 ps at the fast corner.
+     - low
+     - A hold ECO stage on the routed database adds delay cells where the
+       fast-corner hold slack is under 8 ps.
+     - Sign-off slack check, run ``full3`` (+8.0 ps).

@@ -87,12 +87,30 @@ register files, in um2. A dash marks a figure that the run does not give.
      - 0
      - 11,476 (all cells)
      - ``layout_first.rst``
-   * - First full sign-off
+   * - Full sign-off runs full1 and full2
      - sign-off
-     - see record
-     - see record
-     - see record
+     - +46.2
+     - 0
+     - -0.67
      - -
-     - see record
+     - 0
      - -
+     - ``signoff.rst``
+   * - Hold ECO on the routed database
+     - GDS
+     - +30.7
+     - 0
+     - +8.4
+     - -
+     - 0
+     - -
+     - ``eco_hold.rst``
+   * - Full sign-off run full3 (SIGNOFF PASS)
+     - sign-off
+     - +44.9
+     - 0
+     - +8.0
+     - -
+     - 0
+     - 10,091 (all cells)
      - ``signoff.rst``
