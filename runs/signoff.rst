@@ -105,3 +105,30 @@ bank 0 payload macros in the southeast and the worst VSS drop at the odd
 commit-queue macro in the northwest, the points farthest from the bumps
 of each rail. Beside them, the uniform-activity estimate at floorplan read
 1.59% and 1.72% (``ir_estimate.rst``).
+
+4. The project's own checks
+===========================
+
+The project's own scripts of ``signoff.mk`` ran on the same final netlist
+and layout (``make scan-shift xprop clock-report vt-share utilization``,
+and ``scripts/ir_maps.py`` on the run's voltage files), and all passed.
+Their results are listed below.
+
+=================================  ==============================================
+Check                              Result
+=================================  ==============================================
+Scan shift through every chain     16 chains of 648 and 649 flops, pattern intact
+Four-state run after reset         no unknown control output, one micro-op issued
+                                   and retired
+Insertion delay, slow corner       284.3 ps (limit 350)
+Skew, slow, typical, fast          20.3, 17.4, 17.0 ps (limit 80)
+Port-register spread               8.7, 7.1, 8.8 ps (limit 55)
+Clock-pin slew at typical          30.1 ps (limit 60)
+SLVT share of the final netlist    6.2% of 70,871 cells (limit 25%)
+Utilization, placed and routed     53.2% and 55.4% (target 54%)
+Drop maps                          VDD 11.81 mV, VSS 11.05 mV
+=================================  ==============================================
+
+The final netlist holds 68.1% RVT, 25.7% LVT and 6.2% SLVT cells, because
+the repairs after synthesis take RVT where a path has time. Synthesis
+itself uses LVT and SLVT alone (``synth_first.rst``).
