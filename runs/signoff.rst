@@ -109,6 +109,9 @@ of each rail. Beside them, the uniform-activity estimate at floorplan read
 4. The project's own checks
 ===========================
 
+The full run above was started by hand on the copied layout, and the
+checks below by their own make targets, so ``make signoff``, which chains
+the rebuild, the full run and these checks, was not run as one command.
 The project's own scripts of ``signoff.mk`` ran on the same final netlist
 and layout (``make scan-shift xprop clock-report vt-share utilization``,
 and ``scripts/ir_maps.py`` on the run's voltage files), and all passed.
