@@ -81,3 +81,9 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_uops_per_kcycle"
 min = 1990
+
+# Outline at RTL freeze: the die that the 54% utilization and the 1.5:1
+# aspect give to the frozen netlist (121.392 x 181.440 um).
+[[goal]]
+figure = "die_area_um2"
+max = 22030
