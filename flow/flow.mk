@@ -101,6 +101,27 @@ $(PNR_DIR)/floorplan_check.ok: $(PNR_DIR)/6_detail_place.def scripts/check_floor
 	@grep "^FLOORPLAN CHECK" $(PNR_DIR)/floorplan_check.log
 	@touch $@
 
+# The sign-off configuration holds a copy of the feed points that the
+# grid stage writes, and must follow every grid change
+GRID_SOURCES = $(PNR_DIR)/$(DESIGN_NAME).sources.toml
+
+$(GRID_SOURCES): $(PNR_DIR)/2_pdn.def
+	@test -f $@
+
+check-sources: $(GRID_SOURCES)
+	$(PYTHON) scripts/check_sources.py signoff/$(DESIGN_NAME).toml $(GRID_SOURCES)
+
+test-check-sources: $(GRID_SOURCES)
+	@mkdir -p $(PNR_DIR)/tests
+	$(PYTHON) tests/cases/sources_moved.py signoff/$(DESIGN_NAME).toml $(PNR_DIR)/tests/sources_moved.toml
+	@if $(PYTHON) scripts/check_sources.py $(PNR_DIR)/tests/sources_moved.toml $(GRID_SOURCES) \
+	        > $(PNR_DIR)/tests/sources_moved.log; then \
+	    echo "feed point check passed a stale copy"; exit 1; \
+	fi
+	@grep -q '^SOURCES CHECK FAIL: the configuration' $(PNR_DIR)/tests/sources_moved.log \
+	    || { cat $(PNR_DIR)/tests/sources_moved.log; echo "feed point check did not run"; exit 1; }
+	@echo "feed point check rejected the stale copy"
+
 $(PNR_DIR)/$(DESIGN_NAME)_placed.png: $(PNR_DIR)/6_detail_place.def scripts/layout_picture.tcl
 	LAYOUT_DEF=$< LAYOUT_PNG=$@ PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT_VIEW) scripts/layout_picture.tcl
 
@@ -113,6 +134,7 @@ $(PNR_DIR)/lib/.done: scripts/strip_macro_power.py
 # --------------------------------------------------------------------------
 
 .PHONY: floorplan pdn place pnr ir-estimate check-floorplan test-check-floorplan \
+        check-sources test-check-sources \
         layout-picture macro-power-libs cts route eco timing gds final FORCE
 FORCE:
 
