@@ -28,6 +28,42 @@ foreach {layer direction width spacing pitch offset} $grid_straps {
         -pitch $pitch -offset $offset
 }
 
+# M7 in three sets on one track pattern: dense, sparse, dense
+lassign $m7_strap m7_width m7_spacing sparse_pitch dense_pitch m7_offset
+set core    [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set west_end   $core_x0
+set east_start $core_x1
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set box [$inst getBBox]
+    if {$master eq $cq_master} {
+        set west_end [expr {max($west_end, [$box xMax] / double($dbu) + $dense_west_reach)}]
+    } elseif {$master eq $payload_master} {
+        set east_start [expr {min($east_start, [$box xMin] / double($dbu) - $dense_east_reach)}]
+    }
+}
+set ratio [expr {int(round($sparse_pitch / $dense_pitch))}]
+set pair  [expr {2 * $m7_width + $m7_spacing}]
+proc m7_slot {x} {
+    upvar core_x0 core_x0 m7_offset m7_offset dense_pitch dense_pitch
+    return [expr {($x - $core_x0 - $m7_offset) / $dense_pitch}]
+}
+set west_count  [expr {int(floor([m7_slot [expr {$west_end - $pair}]])) + 1}]
+set east_first  [expr {int(ceil([m7_slot $east_start]))}]
+set east_count  [expr {int(floor([m7_slot [expr {$core_x1 - $pair}]])) - $east_first + 1}]
+set middle_first [expr {$ratio * int(ceil(double($west_count) / $ratio))}]
+set middle_count [expr {($east_first - 1 - $middle_first) / $ratio + 1}]
+foreach {first count pitch} [list 0 $west_count $dense_pitch \
+                                  $middle_first $middle_count $sparse_pitch \
+                                  $east_first $east_count $dense_pitch] {
+    add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $pitch \
+        -offset [expr {$m7_offset + $first * $dense_pitch}] -number_of_straps $count
+}
+puts [format "M7 straps: %d dense west of %.1f um, %d sparse, %d dense east of %.1f um" \
+          $west_count $west_end $middle_count $east_count $east_start]
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

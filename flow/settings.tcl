@@ -145,14 +145,26 @@ set scan_chains      16
 # Power grid
 # --------------------------------------------------------------------------
 
+# M8 and M9 straps are as wide as the deck allows (2 um), at the 1 um
+# spacing it asks beside any strap longer than 1 um. Their offset puts
+# three straps of its rail under the east VDD bump and both VSS bumps,
+# and two under the west VDD bumps, where that rail's drop is lowest.
 # layer  direction  width  spacing  pitch  offset
 set grid_straps {
     M5  vertical    0.120  0.072   5.400   0.300
     M6  horizontal  0.288  0.096   5.400   0.513
-    M7  vertical    0.544  0.352  10.800   2.000
-    M8  horizontal  1.600  1.100   5.400   1.000
-    M9  vertical    1.600  1.100   5.400   1.000
+    M8  horizontal  2.000  1.000   6.000   4.000
+    M9  vertical    2.000  1.000   6.000   4.000
 }
+
+# M7 straps are four times denser over the west column, out to this far
+# east of the commit-queue macros, and over the east column, from this
+# far west of the payload macros to the core edge. Those columns lie
+# farthest from the bumps of one rail and hold the macros' current.
+# width  spacing  sparse pitch  dense pitch  offset
+set m7_strap        {0.544 0.352 10.800 2.700 2.000}
+set dense_west_reach 15.0
+set dense_east_reach 6.0
 set rail_width       0.018
 set macro_strap      {M5 0.120 0.072 2.160 0.300}
 set macro_grid_halo  1.0

@@ -59,7 +59,7 @@ set ::env(PLATFORM_DIR) [lindex $argv 1]
 source [lindex $argv 0]
 foreach name {grid_straps rail_width macro_strap macro_grid_halo halo_x halo_y
               row_height bump_pitch bump_columns bump_rows bump_pad bump_points
-              top_layer_resistance area_growth} {
+              top_layer_resistance area_growth m7_strap} {
     puts "$name\t[join [set $name] { }]"
 }
 foreach layer [array names cut_pitch] {
@@ -157,8 +157,13 @@ def straps_from_settings(settings, floorplan):
         for low, high in blocked(keep_outs, core[0], core[2]):
             straps[net].append(Strap("rail", False, y, low, high, rail_width))
 
-    # Core straps, cut where a macro grid takes over on M5
-    fields = settings["grid_straps"]
+    # Core straps, cut where a macro grid takes over on M5. M7 is taken at
+    # its sparse pitch over the whole core; its dense columns need the
+    # built grid (--def).
+    fields = list(settings["grid_straps"])
+    if "m7_strap" in settings:
+        width, spacing, sparse, _, offset = settings["m7_strap"]
+        fields += ["M7", "vertical", width, spacing, sparse, offset]
     for index in range(0, len(fields), 6):
         layer, direction = fields[index], fields[index + 1]
         width, spacing, pitch, offset = (float(v) for v in fields[index + 2:index + 6])
@@ -253,7 +258,9 @@ def bumps(settings, floorplan):
 LAYER_PAIRS = [("rail", "M5"), ("M5", "M6"), ("M6", "M7"), ("M7", "M8"), ("M8", "M9")]
 
 
-def solve_net(net, straps, settings, kit, floorplan, cell_current, macro_current):
+def solve_net(net, straps, settings, kit, floorplan, cell_current, macro_current, cell_points=None):
+    """Drop at every node. The cell current is spread evenly over the rows,
+    or, with cell_points (arrays x, y and amperes), drawn at each cell."""
     per_um, min_width, via = kit
     row_height = float(settings["row_height"][0])
     cut_pitch = {"M5": 0.048, "M6": 0.078, "M7": 0.078, "M8": 0.114}
@@ -337,21 +344,54 @@ def solve_net(net, straps, settings, kit, floorplan, cell_current, macro_current
     current = np.zeros(count)
 
     # Cell current along the rails, each rail serving two rows
-    rail_length = sum(s.high - s.low for s in by_layer.get("rail", []))
+    rails = by_layer.get("rail", [])
+    rail_length = sum(s.high - s.low for s in rails)
     density = cell_current / (rail_length * 2 * row_height) if rail_length else 0.0
     worst_span = 0.0
-    for strap in by_layer.get("rail", []):
+    for strap in rails:
         stops = sorted(strap.stops)
         if not stops:
             raise SystemExit("a %s rail at y=%.3f reaches no M5 strap" % (net, strap.position))
+        spans = [b - a for a, b in zip([strap.low] + stops, stops + [strap.high])]
+        worst_span = max(worst_span, max(spans))
+        if cell_points is not None:
+            continue
         bounds = [strap.low] + [(a + b) / 2 for a, b in zip(stops, stops[1:])] + [strap.high]
         for stop, low, high in zip(stops, bounds, bounds[1:]):
             current[index[(id(strap), stop)]] += density * 2 * row_height * (high - low)
-        spans = [b - a for a, b in zip([strap.low] + stops, stops + [strap.high])]
-        worst_span = max(worst_span, max(spans))
     rail_ohm = ohm_per_um("rail", float(settings["rail_width"][0]))
     # Drop along a rail between two strap vias, not seen at the nodes
     rail_local = density * 2 * row_height * rail_ohm * worst_span ** 2 / 8
+
+    # Each cell draws at the nearest via of the nearest rail piece of this net
+    if cell_points is not None:
+        cell_x, cell_y, amps = cell_points
+        rail_y = np.array([strap.position for strap in rails])
+        order = np.argsort(rail_y)
+        nearest = order[np.clip(np.searchsorted(rail_y[order], cell_y), 0, len(order) - 1)]
+        below = order[np.clip(np.searchsorted(rail_y[order], cell_y) - 1, 0, len(order) - 1)]
+        nearest = np.where(np.abs(rail_y[below] - cell_y) < np.abs(rail_y[nearest] - cell_y), below, nearest)
+        for number in np.unique(nearest):
+            members = nearest == number
+            level = rail_y[number]
+            pieces = [strap for strap in rails if strap.position == level]
+            xs = cell_x[members]
+            best = None
+            for strap in pieces:
+                stops = np.array(sorted(strap.stops))
+                slot = np.clip(np.searchsorted(stops, xs), 1, len(stops) - 1) if len(stops) > 1 else np.zeros(len(xs), int)
+                left = stops[np.maximum(slot - 1, 0)]
+                right = stops[slot]
+                pick = np.where(np.abs(xs - left) <= np.abs(xs - right), left, right)
+                distance = np.abs(xs - pick) + np.where((xs < strap.low) | (xs > strap.high), 1e6, 0.0)
+                if best is None:
+                    best = (distance, pick, np.full(len(xs), id(strap)))
+                else:
+                    closer = distance < best[0]
+                    best = (np.where(closer, distance, best[0]), np.where(closer, pick, best[1]),
+                            np.where(closer, id(strap), best[2]))
+            for strap_id, stop, share in zip(best[2], best[1], amps[members]):
+                current[index[(int(strap_id), float(stop))]] += share
 
     # Macro current at the M5 nodes over each macro
     for macro in floorplan["macros"]:
