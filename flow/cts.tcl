@@ -435,6 +435,106 @@ mark_clock_nets $clock_net
 detailed_placement -max_displacement $max_displacement
 
 # --------------------------------------------------------------------------
+# Clock buffers onto the grid's via stacks
+# --------------------------------------------------------------------------
+
+# A clock buffer draws ten to twenty times a register's current. Where it
+# sat between two M5 straps, that current ran along the rails, and the
+# first grid's worst VDD pin was such a buffer, 1.5 mV above its
+# neighbours. Each buffer of the tree is centred on the nearest pair of
+# core M5 straps in its row, and locked there while the rows are
+# legalised around it. A buffer whose spot is taken stays where it is.
+proc m5_straps {net} {
+    set found {}
+    foreach swire [[$::block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} {
+                continue
+            }
+            if {[$box getDY] > 10 * [$box getDX]} {
+                lappend found [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
+            }
+        }
+    }
+    return $found
+}
+set ground_straps [m5_straps VSS]
+set pair_centres {}
+foreach strap [m5_straps VDD] {
+    lassign $strap x y0 y1
+    foreach other $ground_straps {
+        lassign $other gx gy0 gy1
+        if {abs($gx - $x) < $dbu / 2 && $gy0 < $y1 && $gy1 > $y0} {
+            lappend pair_centres [list [expr {($x + $gx) / 2}] [expr {max($y0, $gy0)}] [expr {min($y1, $gy1)}]]
+            break
+        }
+    }
+}
+if {[llength $pair_centres] == 0} {
+    error "no pair of M5 straps found"
+}
+
+# Cells that legalisation can't move, by row
+set site_step [expr {round($site_width * $dbu)}]
+set core_x0   [[$block getCoreArea] xMin]
+set reach     [expr {round(2.7 * $dbu)}]
+foreach inst [$block getInsts] {
+    if {[$inst isFixed] && ![[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend taken([$box yMin]) [list [$box xMin] [$box xMax]]
+    }
+}
+
+proc spot_free {row x0 x1} {
+    if {![info exists ::taken($row)]} {
+        return 1
+    }
+    foreach span $::taken($row) {
+        lassign $span low high
+        if {$x0 < $high && $x1 > $low} {
+            return 0
+        }
+    }
+    return 1
+}
+
+set moved {}
+foreach inst [$block getInsts] {
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"
+            || [$inst getPlacementStatus] ne "PLACED"} {
+        continue
+    }
+    set box    [$inst getBBox]
+    set width  [expr {[$box xMax] - [$box xMin]}]
+    set row    [$box yMin]
+    set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+    set choices {}
+    foreach pair $pair_centres {
+        lassign $pair x y0 y1
+        if {$y0 <= $row && $y1 >= [$box yMax] && abs($x - $centre) <= $reach} {
+            lappend choices [list [expr {abs($x - $centre)}] $x]
+        }
+    }
+    foreach choice [lsort -real -index 0 $choices] {
+        set x [expr {[lindex $choice 1] - $width / 2}]
+        set x [expr {$core_x0 + round(double($x - $core_x0) / $site_step) * $site_step}]
+        if {[spot_free $row $x [expr {$x + $width}]]} {
+            $inst setLocation $x $row
+            $inst setPlacementStatus LOCKED
+            lappend taken($row) [list $x [expr {$x + $width}]]
+            lappend moved $inst
+            break
+        }
+    }
+}
+detailed_placement -max_displacement $max_displacement
+foreach inst $moved {
+    $inst setPlacementStatus PLACED
+}
+puts "clock buffers centred on M5 strap pairs: [llength $moved]"
+
+# --------------------------------------------------------------------------
 # Timing repair on the built tree
 # --------------------------------------------------------------------------
 
