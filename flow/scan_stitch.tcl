@@ -110,7 +110,8 @@ proc release_output {name} {
     drop_dead_driver $net
 }
 
-set scan_enable [port_net scan_en]
+set scan_enable   [port_net scan_en]
+set buffer_master [[ord::get_db] findMaster $port_buffer_cell]
 set report [open [file join $::env(PNR_DIR) scan_chains.rpt] w]
 puts $report [format "%-6s %-12s %-12s %7s  %s" chain input output flops "first and last flop"]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
@@ -130,12 +131,21 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         }
         set previous [output_net $flop]
     }
+    # The last flop may also drive an issue port, so each scan output gets
+    # a buffer of its own, beside that flop, and shares no net with it
     release_output scan_out\[$chain\]
-    [$block findBTerm scan_out\[$chain\]] connect $previous
+    set out_net [odb::dbNet_create $block scan_out_net_$chain]
+    set buffer [odb::dbInst_create $block $buffer_master port_buffer_scan_out_$chain]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $out_net
+    [$block findBTerm scan_out\[$chain\]] connect $out_net
+    $buffer setLocation {*}[[lindex $order($chain) end] getLocation]
+    $buffer setPlacementStatus PLACED
     puts $report [format "%-6d %-12s %-12s %7d  %s ... %s" $chain scan_in\[$chain\] scan_out\[$chain\] \
         [llength $order($chain)] [[lindex $order($chain) 0] getName] [[lindex $order($chain) end] getName]]
 }
 close $report
+connect_supplies
 
 check_constraints
 save_stage 5_scan_stitch
