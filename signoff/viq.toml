@@ -52,6 +52,18 @@ model = ["models/fakeregfile_64x64.v"]
 lib   = { typical = "build/pnr/lib/fakeregfile_64x64.lib" }
 
 # --------------------------------------------------------------------------
+# Extra testbench run
+# --------------------------------------------------------------------------
+
+# Sign-off takes twelve runs of the main bench, so the bank-fill run
+# stands here with the same bench.
+[[extra_bench]]
+top      = "viq_tb"
+files    = ["models/fakeregfile_32x46.v", "models/fakeregfile_64x64.v", "models/ICGx2_ASAP7_75t_L.v",
+            "tb/viq_ref_model.sv", "tb/viq_tb_if.sv", "tb/viq_bench.sv", "tb/viq_tb.sv"]
+plusargs = ["+test=directed_e"]
+
+# --------------------------------------------------------------------------
 # Scan
 # --------------------------------------------------------------------------
 

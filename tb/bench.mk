@@ -11,9 +11,10 @@ BENCH_PERIOD = 1.111
 # Runs
 # --------------------------------------------------------------------------
 
-# The sign-off configuration lists the same plusargs, one entry a run.
+# The sign-off configuration lists the same plusargs, one entry a run, but
+# for directed_e, because sign-off takes twelve runs at most.
 BENCH_RUNS = workload resolve8 random_1 random_2 random_3 deep_1 deep_2 \
-             reset directed_a directed_b directed_c directed_d
+             reset directed_a directed_b directed_c directed_d directed_e
 
 BENCH_ARGS_workload   = +test=workload
 BENCH_ARGS_resolve8   = +test=resolve8
@@ -27,6 +28,7 @@ BENCH_ARGS_directed_a = +test=directed_a
 BENCH_ARGS_directed_b = +test=directed_b
 BENCH_ARGS_directed_c = +test=directed_c
 BENCH_ARGS_directed_d = +test=directed_d
+BENCH_ARGS_directed_e = +test=directed_e
 
 # --------------------------------------------------------------------------
 # Build

@@ -2120,6 +2120,260 @@ package viq_bench_pkg;
     endtask
 
     // ==========================================================================
+    // Directed cases E: one bank filled to the credit limit
+    // ==========================================================================
+
+    // Each round sends its micro-ops to one bank. Some wait on three scalar
+    // tags, and ready micro-ops stream in behind them, until the tags are
+    // written and the bank drains. A grant reaches the issue port three cycles
+    // late, so the slot, entry and commit-queue counts of each cycle are
+    // rebuilt from the ports after the last round, and the credit rule is
+    // checked against disp_ready there.
+    task test_directed_e();
+      int          waiting_plan[8] = '{21, 22, 23, 24, 20, 18, 12, 0};
+      string       lane1_names[3] = '{"idle", "configuration", "other bank"};
+      int          plan_bank[$];
+      int          plan_waiting[$];
+      int          plan_lane1[$];
+      int          tags[3];
+      int          bank;
+      int          waiting;
+      int          lane1_mode;
+      int          stage;
+      int          sent;
+      int          quiet;
+      int          streamed;
+      int          settle;
+      longint      round_start;
+      bit [3:0]    transfer_mask;
+      int          transfer_lanes;
+      disp_lane_t  lane1;
+
+      // Record of every cycle
+      bit          ready_log[$];
+      bit [3:0]    transfer_log[$];
+      int          lanes_log[$];
+      bit [3:0]    issue_log[$];
+      int          retire_log[$];
+      longint      model_log[$];
+      int          round_at[$];
+
+      // Counts rebuilt from the ports
+      int          alloc_slots;
+      int          freed_slots;
+      int          alloc_entries[NUM_BANKS];
+      int          freed_entries[NUM_BANKS];
+      int          alloc_cq;
+      int          retired;
+      int          used_slots;
+      int          held_entries[NUM_BANKS];
+      int          used_cq;
+      int          new_uops;
+      int          new_lanes;
+      int          ready_now;
+      bit          slot_ok;
+      bit          entry_ok;
+      bit          cq_ok;
+      bit          rule;
+      longint      counted;
+      int          round;
+      int          port_peak[$];
+      int          bank_peak[NUM_BANKS];
+      int          low_by_slots;
+      int          low_by_entries;
+      int          low_by_cq;
+      int          low_by_entries_alone;
+
+      set_default_knobs();
+      vu_latency_min = 1;
+      vu_latency_max = 3;
+      reset_block(3, 0);
+      idle(2);
+
+      // Rounds: every plan on bank 0, then 22 and 23 waiting on the others
+      for (int m = 0; m < 3; m++) begin
+        for (int k = 0; k < 8; k++) begin
+          plan_bank.push_back(0);
+          plan_waiting.push_back(waiting_plan[k]);
+          plan_lane1.push_back(m);
+        end
+      end
+      for (int b = 1; b < NUM_BANKS; b++) begin
+        for (int k = 1; k < 3; k++) begin
+          plan_bank.push_back(b);
+          plan_waiting.push_back(waiting_plan[k]);
+          plan_lane1.push_back((b + k) % 3);
+        end
+      end
+
+      foreach (plan_bank[r]) begin
+        bank       = plan_bank[r];
+        waiting    = plan_waiting[r];
+        lane1_mode = plan_lane1[r];
+        for (int g = 0; g < 3; g++) tags[g] = take_tag();
+        stage       = 0;
+        sent        = 0;
+        quiet       = 0;
+        streamed    = 0;
+        settle      = 0;
+        round_start = cycle;
+        round_at.push_back(ready_log.size());
+
+        while (stage < 4) begin
+          // Ports and model in this cycle
+          ready_log.push_back(dut_out.disp_ready === 1'b1);
+          issue_log.push_back({dut_out.iss[3].valid === 1'b1, dut_out.iss[2].valid === 1'b1,
+                               dut_out.iss[1].valid === 1'b1, dut_out.iss[0].valid === 1'b1});
+          retire_log.push_back(int'(dut_out.cmt[0].valid === 1'b1) + int'(dut_out.cmt[1].valid === 1'b1));
+          counted = longint'(DEPTH - model.free_slots()) << 20 | longint'(model.cq_count) << 25;
+          for (int b = 0; b < NUM_BANKS; b++) counted |= longint'(used_entries(b)) << (5 * b);
+          model_log.push_back(counted);
+
+          // Stimulus
+          case (stage)
+            // Waiting micro-ops
+            0: begin
+              if (sent < waiting && dut_out.disp_ready === 1'b1) begin
+                drv.disp[0] = make_uop(bank, -1, -1, -1, -1, 1, 64'(tags[sent % 3]));
+                sent++;
+                quiet = 0;
+              end else begin
+                quiet++;
+              end
+              if (sent == waiting || quiet > 6) stage = 1;
+            end
+            // Ready stream, first tag written midway
+            1: begin
+              if (dut_out.disp_ready === 1'b1)
+                drv.disp[0] = make_uop(bank, -1, chance(50) ? ready_vtag() : -1, -1,
+                                       chance(30) ? ready_vtag() : -1, 0, rnd64());
+              streamed++;
+              if (streamed == 20) write_back(tags[0], 0);
+              if (streamed == 40) stage = 2;
+            end
+            // Last two tags
+            2: begin
+              write_back(tags[1], 1);
+              write_back(tags[2], 2);
+              stage = 3;
+            end
+            // Drain
+            default: begin
+              if (model_empty()) settle++;
+              if (settle == 4) stage = 4;
+            end
+          endcase
+          if (drv.disp[0].valid && lane1_mode == 1) begin
+            lane1 = make_config(0, CFG_ADDR_ID, rnd64());
+            expect_word[lane1.uop_id] = CFG_ID_BASE | 64'(DEPTH);
+            drv.disp[1] = lane1;
+          end else if (drv.disp[0].valid && lane1_mode == 2) begin
+            drv.disp[1] = make_uop((bank + 2) % NUM_BANKS, -1, -1, -1, -1, 0, rnd64());
+          end
+          if (cycle - round_start > 800) fail($sformatf("round %0d not drained: %s", r, state_summary()));
+
+          // Transfers of this cycle
+          transfer_mask  = '0;
+          transfer_lanes = 0;
+          if (dut_out.disp_ready === 1'b1) begin
+            for (int l = 0; l < 2; l++) begin
+              if (!drv.disp[l].valid) continue;
+              transfer_lanes++;
+              if (!drv.disp[l].cfg) transfer_mask[drv.disp[l].bank] = 1;
+            end
+          end
+          transfer_log.push_back(transfer_mask);
+          lanes_log.push_back(transfer_lanes);
+          tick();
+        end
+      end
+
+      // Credit rule rebuilt from the ports
+      alloc_slots = 0;
+      alloc_cq    = 0;
+      retired     = 0;
+      freed_slots = $countones(issue_log[0]) + $countones(issue_log[1]);
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        alloc_entries[b] = 0;
+        freed_entries[b] = issue_log[0][b];
+        bank_peak[b]     = 0;
+      end
+      round                = -1;
+      low_by_slots         = 0;
+      low_by_entries       = 0;
+      low_by_cq            = 0;
+      low_by_entries_alone = 0;
+
+      for (int c = 0; c + 2 < ready_log.size(); c++) begin
+        if (round + 1 < round_at.size() && c == round_at[round + 1]) begin
+          round++;
+          port_peak.push_back(0);
+        end
+
+        // A transfer of cycle t holds its slot, bank entry and commit-queue
+        // entry from cycle t + 2. An issue in cycle i frees the slot from
+        // i - 2 and the bank entry from i - 1, and a retire in cycle r frees
+        // the commit-queue entry from r.
+        if (c >= 2) begin
+          alloc_slots += $countones(transfer_log[c - 2]);
+          alloc_cq    += lanes_log[c - 2];
+          for (int b = 0; b < NUM_BANKS; b++) alloc_entries[b] += transfer_log[c - 2][b];
+        end
+        freed_slots += $countones(issue_log[c + 2]);
+        for (int b = 0; b < NUM_BANKS; b++) freed_entries[b] += issue_log[c + 1][b];
+        retired += retire_log[c];
+        used_slots = alloc_slots - freed_slots;
+        used_cq    = alloc_cq - retired;
+        counted    = longint'(used_slots) << 20 | longint'(used_cq) << 25;
+        for (int b = 0; b < NUM_BANKS; b++) begin
+          held_entries[b] = alloc_entries[b] - freed_entries[b];
+          counted |= longint'(held_entries[b]) << (5 * b);
+        end
+        if (counted != model_log[c])
+          fail($sformatf("directed check: record cycle %0d, counts from the ports 'h%0h, model 'h%0h", c,
+                         counted, model_log[c]));
+        if (held_entries[plan_bank[round]] > port_peak[round]) port_peak[round] = held_entries[plan_bank[round]];
+
+        // Terms of the rule in this cycle, which set disp_ready in the next
+        new_uops  = c >= 1 ? $countones(transfer_log[c - 1]) : 0;
+        new_lanes = c >= 1 ? lanes_log[c - 1] : 0;
+        ready_now = int'(ready_log[c]);
+        slot_ok   = DEPTH - used_slots - new_uops - 2 * ready_now >= 2;
+        cq_ok     = CQ_DEPTH - used_cq - new_lanes - 2 * ready_now >= 2;
+        entry_ok  = 1;
+        for (int b = 0; b < NUM_BANKS; b++)
+          if (DEPTH - held_entries[b] - (c >= 1 ? int'(transfer_log[c - 1][b]) : 0) - ready_now < 1) entry_ok = 0;
+        rule = slot_ok && entry_ok && cq_ok;
+        if (ready_log[c + 1] != rule)
+          fail($sformatf("directed check: record cycle %0d, disp_ready %0d, rule %0d (slots %0d entries %0d queue %0d)",
+                         c + 1, ready_log[c + 1], rule, slot_ok, entry_ok, cq_ok));
+        low_by_slots   += !slot_ok;
+        low_by_entries += !entry_ok;
+        low_by_cq      += !cq_ok;
+        low_by_entries_alone += slot_ok && cq_ok && !entry_ok;
+      end
+
+      // Fill of each round
+      foreach (port_peak[k]) begin
+        bank = plan_bank[k];
+        $display("directed_e: round %0d bank %0d waiting %0d lane 1 %s, most entries %0d", k, bank, plan_waiting[k],
+                 lane1_names[plan_lane1[k]], port_peak[k]);
+        expect_condition(port_peak[k] <= DEPTH - 1,
+                         $sformatf("round %0d filled bank %0d beyond the credit limit", k, bank));
+        if (plan_waiting[k] >= DEPTH - 2)
+          expect_condition(port_peak[k] == DEPTH - 1,
+                           $sformatf("round %0d left bank %0d at %0d entries, below the credit limit", k, bank,
+                                     port_peak[k]));
+        if (port_peak[k] > bank_peak[bank]) bank_peak[bank] = port_peak[k];
+      end
+      for (int b = 0; b < NUM_BANKS; b++)
+        $display("directed_e: bank %0d most entries at once %0d of %0d", b, bank_peak[b], DEPTH);
+      $display("directed_e: %0d cycles checked against the credit rule", ready_log.size() - 2);
+      $display("directed_e: disp_ready low by slots %0d, entries %0d, queue %0d, entries alone %0d", low_by_slots,
+               low_by_entries, low_by_cq, low_by_entries_alone);
+    endtask
+
+    // ==========================================================================
     // Full banks
     // ==========================================================================
 
@@ -2610,6 +2864,7 @@ package viq_bench_pkg;
         "directed_b": test_directed_b();
         "directed_c": test_directed_c();
         "directed_d": test_directed_d();
+        "directed_e": test_directed_e();
         default:      fail({"unknown test ", test_name});
       endcase
       $display("FIGURE cycles %0d", cycle);
