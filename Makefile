@@ -46,6 +46,7 @@ include $(wildcard tools/*.mk)
 -include tb/bench.mk
 -include model/model.mk
 -include signoff.mk
+-include handoff.mk
 
 # Products of the layout flow, unless flow/flow.mk names others
 PLACED_DEF     ?= build/pnr/6_detail_place.def
@@ -94,6 +95,6 @@ clean:
 # Layout picture of the README
 # --------------------------------------------------------------------------
 
-# doc/layout.png is committed, and made again here from the routed GDS
-layout-png: $$(PNR_DIR)/final.gds
-	$(or $(PYTHON_EXE),python3) scripts/layout_picture.py $< doc/layout.png
+# doc/layout.png is committed, and made again here from the routed DEF
+layout-png: $$(PNR_DIR)/final.def scripts/layout_picture.py
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/layout_picture.py --def $< --out doc/layout.png

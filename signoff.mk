@@ -168,25 +168,50 @@ IR_LABEL    ?=
 ir-maps:
 	$(PYTHON) scripts/ir_maps.py $(IR_DIR) $(IR_MAPS_DIR) $(if $(IR_LABEL),--label $(IR_LABEL))
 
+# Drop split by layer and the power density, on each cell's own current
+# from the sign-off power run
+POWER_DIR ?= $(SIGNOFF_OUT)/power
+
+ir-layers:
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/ir_layers.py $(PNR_DIR)/floorplan.json \
+	    $(PNR_DIR)/2_pdn.def $(FINAL_DEF) $(POWER_DIR)/instances.tsv $(IR_MAPS_DIR) \
+	    $(if $(IR_LABEL),--label $(IR_LABEL))
+
 test-ir-maps:
 	@if $(PYTHON) scripts/ir_maps.py tests/cases/ir_unreadable $(CHECK_DIR)/ir_maps_unreadable; then \
 	  echo "drop maps drawn from an unreadable file"; exit 1; \
 	fi
 	@echo "drop maps refused the unreadable file"
+	@if PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/ir_layers.py $(PNR_DIR)/floorplan.json \
+	      $(PNR_DIR)/2_pdn.def $(FINAL_DEF) tests/cases/ir_unreadable/instances.tsv \
+	      $(CHECK_DIR)/ir_layers_unreadable > $(CHECK_DIR)/ir_layers_unreadable.log; then \
+	  echo "drop split made from an unreadable power file"; exit 1; \
+	fi
+	@grep '^IR LAYERS FAIL' $(CHECK_DIR)/ir_layers_unreadable.log
+	@echo "drop split refused the unreadable power file"
 
 # --------------------------------------------------------------------------
 # Sign-off
 # --------------------------------------------------------------------------
 
-SIGNOFF_CHECKS = scan-shift xprop clock-report vt-share utilization ir-maps
+SIGNOFF_CHECKS = check-floorplan check-sources scan-shift xprop clock-report vt-share \
+                 utilization ir-maps ir-layers handoff handoff-checks test-signoff-scripts
 
 # Every check runs even after a failure, so that one run lists them all.
-# The drop maps read the sign-off run's voltage files.
-signoff: final $(PNR_DIR)/lib/.done
+# The LEF and Liberty views are built first, since sign-off compares them
+# with the committed copies. The drop maps and the rest of the hand-off
+# read the sign-off run's files.
+# The pictures and drop tables need numpy and matplotlib
+python-modules:
+	@$(PYTHON) -c 'import numpy, matplotlib' \
+	    || { echo "$(PYTHON) lacks numpy or matplotlib (python3 -m pip install numpy matplotlib)"; exit 1; }
+
+signoff: python-modules final $(PNR_DIR)/lib/.done handoff-views
 	@mkdir -p $(CHECK_DIR)
-	@failed=""; \
+	@failed=""; start=$$(date +%s); \
 	signoff run $(SIGNOFF) > $(CHECK_DIR)/signoff.log 2>&1 || failed="signoff"; \
 	tail -n 1 $(CHECK_DIR)/signoff.log; \
+	echo "sign-off run took $$(( $$(date +%s) - start )) s"; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  echo "== $$check"; \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
@@ -194,8 +219,9 @@ signoff: final $(PNR_DIR)/lib/.done
 	if [ -n "$$failed" ]; then echo "SIGN-OFF FAIL:$$failed"; exit 1; fi; \
 	echo "SIGN-OFF SCRIPTS PASS"
 
-test-signoff-scripts: test-scan-shift test-xprop test-clock-report test-vt-share test-utilization test-ir-maps
+test-signoff-scripts: test-scan-shift test-xprop test-clock-report test-vt-share test-utilization test-ir-maps \
+                      test-check-floorplan test-check-sources test-handoff-checks
 
-.PHONY: signoff scan-shift test-scan-shift xprop test-xprop clock-report test-clock-report \
-        vt-share test-vt-share utilization test-utilization ir-maps \
+.PHONY: signoff python-modules scan-shift test-scan-shift xprop test-xprop clock-report test-clock-report \
+        vt-share test-vt-share utilization test-utilization ir-maps ir-layers \
         test-ir-maps test-signoff-scripts

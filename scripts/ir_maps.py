@@ -7,7 +7,8 @@
 Usage: ir_maps.py IR_DIR OUT_DIR [--label NAME] [--supply V] [--limit PCT]
 
 IR_DIR holds NET.voltage.csv for each rail, one row per cell supply pin.
-Writes OUT_DIR/ir_NET[_NAME].png and ir_summary[_NAME].txt, and exits 1
+Writes OUT_DIR/ir_NET[_NAME].png, a table of the drop over 2 um bins
+(ir_NET[_NAME].csv) and ir_summary[_NAME].txt, and exits 1
 where a file is missing or a row cannot be read.
 """
 
@@ -26,6 +27,9 @@ COLUMNS = ("Instance", "Terminal", "Layer", "X location", "Y location", "Voltage
 
 # Rail and the voltage it is measured from
 RAILS = (("VDD", "power"), ("VSS", "ground"))
+
+# Bin of the drop tables (um)
+TABLE_BIN_UM = 2.0
 
 
 class VoltageError(Exception):
@@ -80,6 +84,23 @@ def draw(rail, xs, ys, drops, worst, supply, limit, label, path):
     return share
 
 
+def write_table(path, rail, xs, ys, drops, label):
+    """Worst and mean drop over bins of TABLE_BIN_UM, one row a bin."""
+    bins = {}
+    for x, y, drop in zip(xs, ys, drops):
+        key = (int(x // TABLE_BIN_UM), int(y // TABLE_BIN_UM))
+        count, total, worst = bins.get(key, (0, 0.0, 0.0))
+        bins[key] = (count + 1, total + drop, max(worst, drop))
+    with open(path, "w", newline="") as stream:
+        stream.write(f"# {rail} static drop{' (' + label + ')' if label else ''} over {TABLE_BIN_UM:g} um bins,"
+                     f" written by scripts/ir_maps.py from sign-off's voltage file\n")
+        writer = csv.writer(stream)
+        writer.writerow(("x_um", "y_um", "pins", "worst_mv", "mean_mv"))
+        for (column, row), (count, total, worst) in sorted(bins.items()):
+            writer.writerow((f"{(column + 0.5) * TABLE_BIN_UM:.1f}", f"{(row + 0.5) * TABLE_BIN_UM:.1f}", count,
+                             f"{1e3 * worst:.3f}", f"{1e3 * total / count:.3f}"))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("ir_dir")
@@ -99,6 +120,8 @@ def main():
             xs, ys, drops, worst = read_rail(os.path.join(arguments.ir_dir, f"{rail}.voltage.csv"), reference)
             picture = os.path.join(arguments.out_dir, f"ir_{rail}{suffix}.png")
             share = draw(rail, xs, ys, drops, worst, arguments.supply, arguments.limit, arguments.label, picture)
+            write_table(os.path.join(arguments.out_dir, f"ir_{rail}{suffix}.csv"), rail, xs, ys, drops,
+                        arguments.label)
             mean = 1e3 * sum(drops) / len(drops)
             lines.append(f"{rail:<6} {len(drops):>8} {1e3 * worst[0]:>9.2f} {share:>8.2f} {mean:>8.2f}"
                          f"  {worst[1]} ({worst[2]:g}, {worst[3]:g})")

@@ -52,6 +52,20 @@ model = ["models/fakeregfile_64x64.v"]
 lib   = { typical = "build/pnr/lib/fakeregfile_64x64.lib" }
 
 # --------------------------------------------------------------------------
+# Hand-off views
+# --------------------------------------------------------------------------
+
+# The LEF abstract and the Liberty models under views/ are committed copies
+# of those that make handoff builds from the final layout.
+[[rebuilt]]
+committed = "views/viq.lef"
+built     = "build/handoff/lef/viq.lef"
+
+[[rebuilt]]
+committed = "views/viq_*.lib"
+built     = "build/handoff/lib/viq_*.lib"
+
+# --------------------------------------------------------------------------
 # Extra testbench run
 # --------------------------------------------------------------------------
 
