@@ -114,3 +114,39 @@ register files, in um2. A dash marks a figure that the run does not give.
      - 0
      - 10,091 (all cells)
      - ``signoff.rst``
+   * - Power and IR on the first grid again (``base_ir``)
+     - sign-off
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``ir_fix.rst``
+   * - Widened top straps and M7 columns (``g1_ir``)
+     - GDS
+     - +68.7 (flow)
+     - 0
+     - +8.4 (flow)
+     - 26 tracks
+     - 0
+     - -
+     - ``ir_fix.rst``
+   * - Final grid, clock buffers on the straps, scan output buffers
+     - GDS
+     - +30.0 (flow)
+     - 0
+     - +7.8 (flow)
+     - 17 tracks
+     - 0
+     - -
+     - ``ir_fix.rst``
+   * - Full sign-off run rec1 on the final grid
+     - sign-off
+     - +43.9
+     - 0
+     - +7.0
+     - -
+     - 0
+     - see ``signoff.rst``
+     - ``signoff.rst``

@@ -51,18 +51,44 @@ from every bus, replays of slots 16 to 22, and speculative configuration
 packets at every commit-queue index. Each new check was seen to fail once
 on a broken copy of the bench. Six of the nine survivors were then caught.
 
-Three survivors remain, and the reasons below are argued from the
-credit rule of Pearlwort-VIQ interface, section 3.1, not proved on the
-RTL.
+Five mutants survive, for the three reasons below. The first two are argued from
+the credit rule of Pearlwort-VIQ interface, section 3.1, and tested by the
+run directed_e (section 4). They are not proved on the RTL.
 
 * Entry 23 of a bank (two mutants) and a payload write enable held high.
-  The credit rule lets a bank hold 23 entries at most, because the slots
-  bind first, so entry 23 is never allocated and a stray write always
-  lands in a free row.
-* Entry 22 in a bank's free-entry count. Slots and bank entries are freed
-  at the same edges but for one granted entry a bank, so the entry rule
-  never decides ``disp_ready``, and the mutant only loosens it.
+  The credit rule lets a bank hold 23 entries at most, because the slot
+  term binds first (specification, section 3.1), so entry 23 is never
+  allocated and a stray write always lands in a free row.
+* Entry 22 in a bank's free-entry count. The entry term of the rule is
+  never the one that turns ``disp_ready`` low, so the mutant only loosens
+  a term that never decides.
 * The odd commit-queue macro written on the falling clock edge. Every
   input of the macro comes from registers, so the write stores what the
   next rising edge would, and a read of that row at that edge takes the
   forwarded data. Zero-delay simulation cannot tell the two apart.
+
+4. Bank-fill run
+================
+
+The run directed_e was added after the claim above had stood without a
+test. It sends every micro-op to one bank, keeps 0 to 24 of them waiting
+on three scalar tags, streams ready micro-ops behind them for 40 cycles
+and then drains, 30 rounds over the four banks (3,229 cycles). After the
+last round it rebuilds the slot, entry and commit-queue counts of every
+cycle from the ports and checks ``disp_ready`` against the credit rule in
+every cycle. Each new check was seen to fail once on a broken copy of the
+bench. It printed the lines below.
+
+.. code-block:: text
+
+   directed_e: bank 0 most entries at once 23 of 24   (same for banks 1, 2, 3)
+   directed_e: 3221 cycles checked against the credit rule
+   directed_e: disp_ready low by slots 469, entries 0, queue 0, entries alone 0
+
+Sign-off takes twelve runs of the main bench, so directed_e stands as an
+extra bench of the same top in the sign-off configuration. It counts for
+coverage and mutants but not at a release. A mutant run with it on a
+scratch copy caught 27 of 30 and 18 of 20, the same as without it, with
+the survivors listed above. Those two survivors are thus shown
+unreachable by every sequence the run tried and argued unreachable in
+general, which the specification now states.

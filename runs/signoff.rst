@@ -98,9 +98,10 @@ Throughput, every tag at 8 cycles   2,000 per 1,000 cycles
 The macro power of 13.7 mW is the 13.6 mW that the limits add, plus the
 pin switching that the run-time views without power tables leave (R7).
 The drop maps of both rails on the workload's activity are
-``ir_signoff_VDD.png`` and ``ir_signoff_VSS.png`` in this folder, drawn by
-``scripts/ir_maps.py``. Both rails are within the budget without any
-hot-spot fix, so no map after a fix exists. The worst VDD drop lies at the
+``ir_before_VDD.png`` and ``ir_before_VSS.png`` in this folder, drawn by
+``scripts/ir_maps.py`` from a rerun of this layout (run ``base_ir``,
+identical figures). Both rails were within the budget, and the hot spots
+were cleared on a later grid (``ir_fix.rst``). The worst VDD drop lies at the
 bank 0 payload macros in the southeast and the worst VSS drop at the odd
 commit-queue macro in the northwest, the points farthest from the bumps
 of each rail. Beside them, the uniform-activity estimate at floorplan read
@@ -135,3 +136,68 @@ Drop maps                          VDD 11.81 mV, VSS 11.05 mV
 The final netlist holds 68.1% RVT, 25.7% LVT and 6.2% SLVT cells, because
 the repairs after synthesis take RVT where a path has time. Synthesis
 itself uses LVT and SLVT alone (``synth_first.rst``).
+
+5. Final grid, run rec1
+=======================
+
+The layout of the final grid (flow of aaf9cef: widened top straps, dense
+M7 columns, clock buffers on the M5 straps, a buffer for each scan
+output) was built in ``build/pnr`` with the hand-off views, and the full
+run was made on it with ``--record`` (``build/signoff/rec1``), which
+renewed ``signoff.csv``. It gave SIGNOFF PASS, 29 checks passed, with
+frozen, antenna, levels and faults not applicable and the record check
+left out by ``--record``. The slack of each mode and corner is listed
+below in ps.
+
+=====  ======  ===========  ==========
+Mode   Corner  Setup        Hold
+=====  ======  ===========  ==========
+func   SS      +43.9        +19.6
+func   TT      +303.7       +13.9
+func   FF      +343.8       +7.0
+shift  SS      +5,644.9     +19.6
+shift  TT      +5,748.1     +13.9
+shift  FF      +5,807.9     +7.0
+=====  ======  ===========  ==========
+
+The three worst setup paths at SS all lie in the commit queue, from its
+head and first-entry pointers through the retire count's adders to the
+free vector, the pair-ready flags and the tail pointer. Each has 25 to 27
+cells in the northwest, under one tap, so logic depth limits them, not
+wires or the clock.
+
+.. code-block:: text
+
+   u_commit_queue.head_q[2]     -> u_commit_queue.free_q[7]        27 cells  +43.9 ps
+   u_commit_queue.first_q[1][0] -> u_commit_queue.pair_ready_q[1]  25 cells  +50.0 ps
+   u_commit_queue.first_q[2][0] -> u_commit_queue.tail_q[6]        24 cells  +52.7 ps
+
+The worst hold path at FF runs from the input ``disp_l1_br_mask[3]``
+through four hold buffers to ``u_dispatch.mask_q[9]``, at +7.0 ps. The
+hold ECO pads every endpoint to 8 ps on the flow's extraction, and
+sign-off reads this one 1.0 ps lower. Against ``full3`` the run lost
+1.0 ps of setup at SS and 1.0 ps of hold at FF.
+
+The clock and power figures of the run are listed below, with the
+project's own clock report beside them.
+
+==================================  ===========================================
+Figure                              Result
+==================================  ===========================================
+Insertion delay, SS                 282.8 ps (own: 295.7 ps, latest register)
+Skew                                26.6 ps (own: 26.1, 21.4, 19.0 ps)
+Port-register spread                13.5 ps (own: 13.2, 11.8, 10.7 ps)
+Clock-pin slew at TT                26.1 ps (own: 28.2 ps)
+Power on the workload, TT           44.76 mW (macros 13.69, clock 5.87)
+Leakage                             0.10 mW
+Static drop, VDD and VSS            8.91 mV (1.27%), 8.64 mV (1.23%)
+Cells, synthesized and placed       60,356 and 71,228
+Routed utilization                  55.4%
+==================================  ===========================================
+
+The project's own checks passed on the same layout: scan shift through all
+16 chains (15 of 649 flops, one of 648), the four-state run after reset,
+the clock report at three corners, SLVT share 5.7% of 71,228 cells (LVT
+26.0%, RVT 68.3%), utilization 53.3% placed and 55.4% routed, the
+floorplan and feed point checks, and the drop maps
+(``ir_fix.rst``).

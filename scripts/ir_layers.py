@@ -27,8 +27,9 @@ import matplotlib  # noqa: E402
 matplotlib.use("Agg")
 import matplotlib.pyplot as plt  # noqa: E402
 
-# Budget per layer group in mV, on each rail
-BUDGET_MV = (("rails", 6.8), ("M5/M6", 5.0), ("M7", 2.5), ("M8/M9", 2.5))
+# Budget per layer group in mV, on each rail, as split again after the
+# first grid's solve
+BUDGET_MV = (("rails", 3.0), ("M5/M6", 1.5), ("M7", 1.0), ("M8/M9", 11.3))
 MACRO_MW = ir_estimate.MACRO_MW
 DENSITY_BIN_UM = 4.0
 
