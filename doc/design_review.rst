@@ -226,7 +226,8 @@ directed case of the testbench.
 3. Later rows
 =============
 
-Faults found by later work are listed below.
+Faults found by later work are listed below. Rows R22 to R27 come from
+the closure on the final grid and from reading the routed layout.
 
 .. list-table::
    :header-rows: 1
@@ -262,3 +263,54 @@ Faults found by later work are listed below.
      - A hold ECO stage on the routed database adds delay cells where the
        fast-corner hold slack is under 8 ps.
      - Sign-off slack check, run ``full3`` (+8.0 ps).
+   * - R22
+     - The IR budget gave the M8 and M9 straps 2.5 mV. The solve of the
+       built grid with the workload's cell currents put 8.5 to 10 mV there
+       at the worst points of the first grid, and under 2 mV in the rails.
+     - medium
+     - M8 and M9 widened to the deck's 2 um, dense M7 over the west and
+       east columns, and the budget split again from the solve
+       (specification, section 8.8).
+     - Sign-off IR check before and after, ``runs/ir_fix.rst``.
+   * - R23
+     - The floorplan put the four banks in bands across the east half.
+       The banks hold about 62% of the placed cells, which the east half
+       cannot take at the target utilization, and the placed layout
+       spreads each pair of banks over its half of the core.
+     - low
+     - The specification describes the placement as built (section 9) and
+       the taps by bank (section 11). Timing, clock and drop targets are
+       met on it.
+     - Layout picture coloured by unit, ``doc/layout.png``.
+   * - R24
+     - A bank never holds its 24th entry: the slot term of the credit
+       rule binds first, and the entry term never turns ``disp_ready``
+       low. The last row of each bank and the entry term serve no
+       function, and three mutants survive there.
+     - low
+     - The specification states the reachable depth and why (section
+       3.1). The RTL was frozen before this was shown and keeps them. The
+       mutants stay listed as survivors.
+     - Testbench run directed_e, which reaches 23 entries in every bank.
+   * - R25
+     - The sign-off configuration holds a hand copy of the bump feed
+       points. A grid change left it stale without an error.
+     - medium
+     - ``make check-sources`` compares the copy with the grid's own file,
+       in CI and in ``make signoff``. It rejected the first grid's copy
+       against the final grid.
+     - ``make test-check-sources``.
+   * - R26
+     - Where a scan chain ended on an issue-port register, one port buffer
+       drove both ``scan_out`` and the issue port, and the block's timing
+       model could only bound those outputs, about 370 ps late at SS.
+     - low
+     - Each scan output has a buffer of its own from the stitch stage.
+     - Liberty timing check of the hand-off views.
+   * - R27
+     - Clock buffers stood 0.49 mV above the cells within 4 um on average,
+       up to 1.5 mV, and the worst VDD pin of the widened grid was a
+       clock buffer at a row end beside a payload macro.
+     - low
+     - Each buffer of the tree is centred on a pair of M5 straps.
+     - Sign-off IR check, ``runs/ir_fix.rst``.

@@ -184,6 +184,22 @@ again at the end of t + r + 5. The slot is thus held for r + 4 cycles as the
 credit rule of Pearlwort-VIQ interface, section 3.1, counts it. Section 8.4
 derives the throughput from this figure.
 
+A bank holds at most DEPTH − 1 entries, 23 at DEPTH 24, because the slot
+term of the credit rule binds first. The two lanes never name one bank,
+so a bank takes at most one micro-op a cycle, and each of its entries
+holds a slot until its grant and the entry itself for one edge more. The
+slot term keeps two free slots for the transfer that ``disp_ready``
+allows next, and one bank can use only one of them. Its slots held plus
+its micro-ops in the pin registers thus never exceed DEPTH − 1, and the
+bank's own entry term never turns ``disp_ready`` low. The last row of
+each bank (its tags, compares and row of the age matrix) and the entry
+term therefore serve no function. This was shown after the RTL was
+frozen, and the RTL keeps them. A later revision can size the banks to
+DEPTH − 1 rows and drop the entry term, with throughput unchanged. The
+directed_e run of the testbench fills one bank at a time behind waiting
+scalar tags, checks every cycle of ``disp_ready`` against the rule from
+the ports, and reaches 23 entries in every bank.
+
 3.2 Vector wakeup and select
 ----------------------------
 
@@ -522,20 +538,26 @@ forward for analyzing timing-voltage sensitive paths for accounting IR-Drop
 Variation"). The drop is split between the layers as below, on each of VDD
 and VSS.
 
-=================================================  ========
-Layers                                             mV
-=================================================  ========
-M1 and M2 rails, with their via stacks             6.8
-M5 and M6 mesh, with the vias to the macro pins    5.0
-M7 straps                                          2.5
-M8 and M9 straps, from the bump feed points        2.5
-Total                                              16.8
-=================================================  ========
+=================================================  ========  ========
+Layers                                             First mV  Final mV
+=================================================  ========  ========
+M1 and M2 rails, with their via stacks             6.8       3.0
+M5 and M6 mesh, with the vias to the macro pins    5.0       1.5
+M7 straps                                          2.5       1.0
+M8 and M9 straps, from the bump feed points        2.5       11.3
+Total                                              16.8      16.8
+=================================================  ========  ========
 
-This split is a budget, to be checked by the uniform-activity estimate at
-floorplan. The ten macros draw 13.6 mW at full rate. The power of the logic
-on the workload's activity comes from the power sign-off run, and the drop
-from the IR sign-off run.
+The first split was a guess at floorplan. The solve of the built grid
+with each cell's current from the workload (``scripts/ir_layers.py``) put
+8.5 to 10 mV of the worst points' drop in the M8 and M9 straps and under
+2 mV in the rails. Each rail has three bumps, 50 to 70 um apart, and the
+deck limits M8 and M9 straps to 2 um at a 1 um spacing, so the top mesh
+cannot carry less than about a third of each rail's area. The final
+split follows the solve, with room left on every layer. The ten macros
+draw 13.6 mW at full rate. The power of the logic on the workload's
+activity comes from the power sign-off run, and the drop from the IR
+sign-off run.
 
 9. Floorplan
 ============
@@ -558,8 +580,9 @@ Data flows from west to east. The table below places each group.
        their pins facing west towards the dispatch and commit-status
        registers. The flags and retire logic lie east of them.
    * - Issue banks
-     - Four bands across the east half, bank 0 in the south to bank 3 in the
-       north, each beside its own issue-port pins.
+     - Banks 0 and 1 in the south half and banks 2 and 3 in the north half,
+       the lower-numbered bank of each pair to the west. Each bank's issue
+       registers lie beside its own issue-port pins.
    * - Payload macros
      - Two a bank, one above the other, 20 um in from the east edge, with
        their pins facing west towards the bank's entries and select. The
@@ -569,6 +592,12 @@ Data flows from west to east. The table below places each group.
        path to the farthest bank is half the edge.
    * - Clock, scan and reset pins
      - Clock at the southwest corner, scan and reset on the south edge.
+
+The banks are not fenced. They hold about 62% of the placed cells, more
+than the east half can take at the target utilization, so the placer
+spreads each pair over its half of the core. In the routed layout the
+median register of bank 0 lies at (34, 25) um, bank 1 at
+(83, 33), bank 2 at (70, 129) and bank 3 at (106, 138).
 
 Every macro has a halo, and no row narrower than the tap rule allows is left
 beside one. The project's floorplan check holds the placed design to the
@@ -586,28 +615,36 @@ pad, and those feed points are given to sign-off as the supply sources. The
 grid has the layers below.
 
 * M1 and M2 rails along the rows
-* an M5 and M6 mesh, which also crosses every macro and joins its M4 supply
-  pins
-* sparse M7 straps, which leave most M7 tracks to signals
-* wide M8 and M9 straps, which carry power alone
+* an M5 and M6 mesh at 5.4 um, which also crosses every macro and joins
+  its M4 supply pins
+* M7 straps, one pair every 10.8 um over the centre and every 2.7 um over
+  the west column (to 15 um east of the commit-queue macros) and the east
+  column (from 6 um west of the payload macros)
+* M8 and M9 straps of 2 um at a 6 um pitch, the widest the deck allows,
+  which carry power alone
 
 Signals are routed on M1 to M7. The grid is sized first at floorplan from a
 uniform-activity estimate, and then signed off on the activity of the
-workload run, as "Vectorless or VCD-IR drop analysis?" recommends. Hot spots
-at the compare arrays, the age matrices and the payload macros are cleared
-with added straps and vias and by spreading clock buffers. Timing is closed
-on the final grid, and the drop maps before and after the fixes are kept with
-their figures.
+workload run, as "Vectorless or VCD-IR drop analysis?" recommends. On the
+first grid the drop peaked at the payload macros and the east edge (VDD)
+and at the commit-queue macros (VSS), the parts of the core farthest from
+that rail's bumps, where the macros' current adds to the cells'. The dense
+M7 columns and the wider top straps were added there, and each clock
+buffer stands on a pair of M5 straps, so that its current meets a via
+stack and not a length of rail. Timing is closed on the final grid, and
+the drop maps before and after the fixes are kept with their figures.
 
 11. Clock tree
 ==============
 
 The clock enters at the southwest corner. A trunk on the upper signal layers,
 with double width and double spacing, runs to the core centre and feeds six
-taps placed from the floorplan: two in the west half (north and south) and
-one in each bank band. The tree builder makes the leaf clusters under the
-taps. Each bank's clock gate stands at its band's tap in place of a buffer
-level, so gated and free branches have the same depth. The payload macros
+taps: two in the west half (north and south) and one for each bank. A
+bank's tap takes that bank's gated registers and the free-running
+registers of one quarter of the east half, and stands at the centre of
+its loads. The tree builder makes the leaf clusters under the taps. Each
+bank's clock gate stands at its tap in place of a buffer level, so gated
+and free branches have the same depth. The payload macros
 hang on their bank's gated tree, and the commit-queue macros on the
 northwest tap. Section 8.7 gives the budget.
 

@@ -1,0 +1,400 @@
+.. ==========================================================================
+.. integration.rst : integration notes of viq for the chip
+.. ==========================================================================
+
+===============================
+Pearlwort-VIQ integration notes
+===============================
+
+1. Design
+=========
+
+``viq`` is the early-dispatch vector issue queue of Pearlwort-VIQ, a hard
+block in ASAP7 with one flat level, ten register-file macros and a 900 MHz
+core clock. The scalar core connects on its west edge and the vector units
+on its east edge. Every port is registered at the pin, and every output
+comes from a register (Pearlwort-VIQ interface, section 1). Supply enters
+from six bumps over the block's M9 straps.
+
+All coordinates are in um from the block's origin and are read from the
+LEF abstract ``views/viq.lef``. It is built from the routed layout as
+``build/handoff/lef/viq.lef`` by ``make handoff-views`` and copied to
+``views/`` by ``make update-views``. The outline is given below.
+
+==========  ==============================  ===========================
+Item        Value                           Source
+==========  ==============================  ===========================
+Class       ``BLOCK``, foreign ``viq 0 0``  ``views/viq.lef``
+Origin      (0, 0), the southwest corner    ``views/viq.lef``
+Die         121.392 x 181.440 um            ``views/viq.lef``
+Die area    22,025 um2                      ``views/viq.lef``
+Core        117.072 x 177.120 um            build/pnr/floorplan.rpt
+Core start  (2.160, 2.160)                  build/pnr/floorplan.rpt
+==========  ==============================  ===========================
+
+2. Pins
+=======
+
+The 1,597 signal pins lie on the die edge, 0.192 um deep and 0.024 um
+wide. The west edge holds the 831 pins of the scalar core, the east edge
+the 731 of the vector units and the south edge the 35 of clock, reset and
+scan. Groups follow each other from south to north on the west and east
+edges and from west to east on the south edge, as listed below. A position
+is the centre of a pin, y on the west and east edges and x on the south
+edge.
+
+=====  =====  ======================================  =====  =======  =======
+Side   Layer  Group                                   Pins   First    Last
+=====  =====  ======================================  =====  =======  =======
+West   M4     ``disp_l0_*``                           190    2.124    42.444
+West   M4     ``disp_l1_*``                           190    42.684   83.052
+West   M4     ``disp_ready``                          1      83.244   83.244
+West   M4     ``wb_p0_*``                             73     83.484   98.844
+West   M4     ``wb_p1_*``                             73     99.036   114.444
+West   M4     ``wb_p2_*``                             73     114.636  129.996
+West   M4     ``wb_p3_*``                             73     130.236  145.596
+West   M4     ``cancel_*``                            24     145.788  150.732
+West   M4     ``cmt_l0_*``                            67     150.924  165.036
+West   M4     ``cmt_l1_*``                            67     165.228  179.340
+East   M4     ``iss_b0_*``                            170    2.124    46.332
+East   M4     ``iss_b1_*``                            170    46.572   84.588
+East   M4     ``vc_c0_*``                             17     84.828   88.620
+East   M4     ``vc_c1_*``                             17     88.860   92.604
+East   M4     ``vc_c2_*``                             17     92.844   96.588
+East   M4     ``iss_b2_*``                            170    96.828   134.892
+East   M4     ``iss_b3_*``                            170    135.132  179.292
+South  M5     ``clk``                                 1      3.180    3.180
+South  M5     ``scan_in[7:0]``, ``scan_out[7:0]``     16     3.996    58.860
+South  M5     ``rst_n``                               1      60.396   60.396
+South  M5     ``scan_en``                             1      61.020   61.020
+South  M5     ``scan_in[15:8]``, ``scan_out[15:8]``   16     62.508   117.420
+=====  =====  ======================================  =====  =======  =======
+
+On the south edge each ``scan_in[n]`` lies 3.6 um west of its
+``scan_out[n]``, and the pairs repeat about every 7.3 um. On the west and
+east edges the pin pitch is 0.192 to 0.288 um.
+
+Within a group the fields come in the order below, and the bits of a bus
+come from bit 0 up.
+
+==============  ===========================================================
+Group           Fields, from south to north
+==============  ===========================================================
+``disp_lN_*``   valid, bank, config, br_mask, uop_id, old_vd,
+                scalar_is_tag, scalar, payload
+``wb_pN_*``     valid, tag, value
+``cancel_*``    flush, kill_valid, kill_mask, resolve_valid, resolve_mask,
+                replay_valid, replay_tag
+``cmt_lN_*``    valid, kind, exc, word
+``iss_bB_*``    valid, cq_idx, br_mask, payload, scalar
+``vc_cN_*``     valid, writes_vd, vd, cq_idx, exc
+==============  ===========================================================
+
+3. Bumps and supply
+===================
+
+The block takes VDD and VSS from a 2 x 3 array of bumps at 50 um pitch
+with 16 um pads, centred on the die at (60.696, 90.720), with the two nets
+alternating in both directions (``flow/settings.tcl``). The bumps are
+listed below from the feed points that the layout flow writes
+(build/pnr/viq.sources.toml), which the LEF repeats.
+
+=====  ==================  =========================  ===========
+Net    Bump centre         M9 straps under the pad    Feed points
+=====  ==================  =========================  ===========
+VDD    (35.696, 40.720)    x 33.16, 39.16             6
+VSS    (35.696, 90.720)    x 30.16, 36.16, 42.16      9
+VDD    (35.696, 140.720)   x 33.16, 39.16             6
+VSS    (85.696, 40.720)    x 78.16, 84.16, 90.16      9
+VDD    (85.696, 90.720)    x 81.16, 87.16, 93.16      9
+VSS    (85.696, 140.720)   x 78.16, 84.16, 90.16      9
+=====  ==================  =========================  ===========
+
+Each strap under a pad has three feed points, at the bump's y and
+5.333 um to either side, 21 for VDD and 27 for VSS. The LEF gives each
+bump's feed points as 2 x 2 um squares in a ``PORT CLASS BUMP`` of its
+net. Every bump of the chip must land on all the M9 straps of its own net
+under its pad, because sign-off holds the supply at exactly these points
+(section 10).
+
+The supply pins ``VDD`` and ``VSS`` of the LEF are the block's M8 and M9
+straps, 2 um wide at a 6 um pitch for each net, as listed below. A VDD
+and a VSS strap alternate every 3 um with 1 um between them, so M8 and M9
+are full over the die. The spans give the strap ends.
+
+=====  ====  ==========  ======  ===================  =================
+Layer  Net   Direction   Count   Centres (um)         Span (um)
+=====  ====  ==========  ======  ===================  =================
+M9     VDD   vertical    19      x 9.16 to 117.16     y 8.16 to 178.16
+M9     VSS   vertical    19      x 6.16 to 114.16     y 5.16 to 175.16
+M8     VDD   horizontal  29      y 9.16 to 177.16     x 4.78 to 118.73
+M8     VSS   horizontal  29      y 6.16 to 174.16     x 3.89 to 117.83
+=====  ====  ==========  ======  ===================  =================
+
+4. Keep-outs and routing layers
+===============================
+
+Inside the block the cells use M1, signals are routed on M2 to M7 and
+the clock on M4 to M7 (``flow/settings.tcl``). M8 and M9 carry power
+only. The LEF blocks M1 to M7 over the whole die with ``OBS``, and the
+supply straps of section 3 fill M8 and M9. The chip therefore routes
+nothing across the block, and it connects only to the signal pins at the
+edges and to the M9 straps through the bumps.
+
+The abstract carries no halo, and nothing of the block lies outside its
+outline. The chip's floorplan sets the halo around the block, and it must
+leave free M4 tracks up to the west and east edges and free M5 tracks up
+to the south edge, so that every pin can be reached.
+
+5. Clock
+========
+
+The clock enters on ``clk``, on M5 at the south edge 3.180 um from the
+southwest corner. A trunk runs from there to the core centre and feeds
+six taps (Pearlwort-VIQ specification, section 11). The pin loads the
+chip's tree with 2.43 fF at the slow corner (``views/viq_slow.lib``).
+
+The arrival at the block's 10,403 register and macro clock pins is given
+below in ps, taken midway between the early and late edge. It comes from
+the flow's timing step on the final layout with extracted parasitics
+(build/pnr/reports/clock_{slow,typical,fast}.rpt), the same layout that
+sign-off run rec1 reads. The project's clock report writes the same
+figures to build/checks/clock/clock_report_{slow,typical,fast}.log after
+that run.
+
+=======  ======  ===============  ======  ==============  =====
+Corner   Mean    Range            Skew    Port registers  Slew
+=======  ======  ===============  ======  ==============  =====
+slow     281.5   269.5 to 295.7   26.1    13.2            36.3
+typical  216.4   206.7 to 228.1   21.4    11.8            28.2
+fast     179.1   170.7 to 189.8   19.0    10.7            24.7
+Limit            350 (latest)     80      55              60
+=======  ======  ===============  ======  ==============  =====
+
+The port-register column gives the largest distance of the 1,589 port
+registers from the mean, and the slew is the worst at any clock pin. The
+port budgets of section 6 count from the mean. For them to hold, the
+chip's tree must deliver the edge to ``clk`` earlier than to the chip's
+registers by the mean of the corner (281.5 ps at slow), so that the
+block's port registers and the chip's take the edge together.
+
+6. Port budgets and timing models
+=================================
+
+The port budgets are the external delays of ``constraints/viq_func.sdc``,
+counted from the mean clock arrival at the block's registers (derived in
+Pearlwort-VIQ specification, section 8.6). They are listed below, and
+every minimum is 0 ps.
+
+===================================  ===  ===================
+Ports                                Dir  External, max (ps)
+===================================  ===  ===================
+``disp_l*``                          in   500
+``disp_ready``                       out  500
+``wb_*``, ``cancel_*``               in   610
+``vc_*``                             in   445
+``cmt_*``                            out  500
+``iss_*``                            out  445
+``rst_n``, ``scan_en``, ``scan_in``  in   610
+``scan_out``                         out  500
+===================================  ===  ===================
+
+In shift mode (``constraints/viq_shift.sdc``) every port has 4,000 ps,
+40% of the 10 ns period. The block's constraints drive every input with
+``BUFx4_ASAP7_75t_R`` and load every output with 4 fF. They find the mean
+arrival through a helper of the sign-off installation, so outside this
+repository the stand-alone copies of the hand-off (section 11), which hold
+its values resolved, are read instead.
+
+At chip level the block is timed with ``views/viq_slow.lib``,
+``views/viq_typical.lib`` and ``views/viq_fast.lib``. Their arcs are
+referred to ``clk`` and hold the block's insertion delay, so the chip adds
+no clock latency for the block. Their content, as their header comments
+give it, is listed below.
+
+=======================  ==================================================
+Item                     In the models
+=======================  ==================================================
+Corners                  SS 0.63 V 100 C, TT 0.7 V 25 C, FF 0.77 V 0 C,
+                         extracted parasitics, functional mode with
+                         ``scan_en`` at 0
+Setup and hold           At every input against ``clk``, with the block's
+                         derates (0.95 and 1.05 on cells and wires, 0.90
+                         and 1.10 on the register files). Early times are
+                         the groups with an ``sdf_cond``.
+Clock to output          Nominal, so the chip's own derates apply
+Clock uncertainty        Left out. The chip adds its own (the block uses
+                         33 ps for setup and 8 ps for hold).
+Port drivers             Left out, since the models are written from the
+                         constraints without their driving cell. The
+                         chip's drivers and loads are timed instead.
+Left out as well         Power tables, paths between registers inside the
+                         block and the shift mode
+=======================  ==================================================
+
+No port has its worst path through a register file, so no figure of the
+models rests on the macros' typical-only view. ``make handoff-checks``
+requires every setup, hold and clock-to-output figure of the models to lie
+within 2 ps or 1% of the block's timing.
+
+7. Reset
+========
+
+``rst_n`` is synchronous and active low and is timed like the other
+inputs (610 ps). It is sampled into a pin register at each edge, and the
+internal reset is that register inverted. With E1 the first edge that
+samples ``rst_n`` high after a low sample, the ports behave as listed
+below (Pearlwort-VIQ interface, section 3.9).
+
+==============================  ==========================================
+Ports                           Behaviour
+==============================  ==========================================
+Outputs other than              Cleared (low) at every edge from one edge
+``scan_out``                    after the first low sample up to and
+                                including E1
+``disp_ready``                  Low from one edge after the first low
+                                sample, and still low in the cycle after
+                                E1. The first transfer can come in the
+                                cycle after edge E1 + 1.
+``disp_l*``                     Ignored up to the cycle that ends at E1
+``wb_*``, ``cancel_*``,         Ignored up to the cycle that ends at E1,
+``vc_*``                        and taken from the cycle after E1
+``scan_out``                    No defined value in functional mode
+==============================  ==========================================
+
+Every edge up to and including E1 also clears the bank entries, slots,
+commit queue, busy table and pin registers, and sets CTRL to 0xF, so
+issue is enabled from every bank. Every bank's clock gate is enabled
+during reset, so the clock must run while ``rst_n`` is low. The scalar
+core is reset with the block and sends nothing while ``rst_n`` is low. The vector units must be reset
+with the block, because a completion for a micro-op from before the reset
+would be taken for a new one.
+
+8. Scan
+=======
+
+Every flop of the block is a scan flop on one of 16 chains, and the
+macros are outside the chains (Pearlwort-VIQ specification, section 7).
+Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. Shift uses pin
+``clk`` as ``scan_clk`` at 100 MHz in mode shift
+(``constraints/viq_shift.sdc``), with ``scan_en`` high. ``scan_en``
+drives the test enable of every bank clock gate, so every gated clock
+runs in shift. Capture runs in functional mode at the core clock. The
+chain lengths of the final layout (build/pnr/scan_chains.rpt) are listed
+below.
+
+==========  ===========  ===========
+Chains      Flops each   Flops
+==========  ===========  ===========
+0 to 14     649          9,735
+15          648          648
+All 16                   10,383
+==========  ===========  ===========
+
+One load takes 649 shift cycles, 6.49 us at 100 MHz.
+
+Sign-off holds ``scan_en`` by case analysis, low in func and high in
+shift, and times no path from the pin. ``scan_en`` must therefore be
+settled before the first edge of each mode. The layout flow times it at
+the core clock with the 610 ps budget of the other inputs, and the final
+layout meets it at every corner
+(build/pnr/reports/timing_{slow,typical,fast}.rpt). A switch of
+``scan_en`` within one core cycle of a capture edge is thus closed in the
+layout but not checked by sign-off.
+
+9. Power
+========
+
+The power of the workload run (``test=workload``, functional mode,
+typical corner, 3,473.9 ns of activity) is listed below. The figures are
+those of the IR run g1_ir on an earlier layout, build/snap_g1
+(build/signoff/g1_ir/report.json), and are replaced by those of the
+sign-off run rec1 (build/signoff/rec1/report.json) once it finishes.
+
+=====================================  ========  =========
+Figure                                 mW        Run
+=====================================  ========  =========
+Total (``power_mw``)                   45.05     g1_ir
+Clock network (``clock_power_mw``)     5.95      g1_ir
+Sequential (``sequential_power_mw``)   13.51     g1_ir
+Combinational                          11.90     g1_ir
+Macros (``macro_power_mw``), estimate  13.69     g1_ir
+Internal                               18.85     g1_ir
+Switching                              12.48     g1_ir
+Leakage (``leakage_power_mw``)         0.12      g1_ir
+=====================================  ========  =========
+
+Clock, sequential, combinational and macro power add up to the total.
+The macro row holds the 13.6 mW that sign-off adds for the ten register
+files and 0.09 mW that their views still give. The 13.6 mW are the
+specification's estimate of 1.2 mW for each 32x46 and 2.0 mW for each
+64x64 macro, added to each instance in place of the power tables of the
+macros' views (Pearlwort-VIQ specification, section 2.1), so the macro
+figure and the total are estimates. Internal, switching and leakage
+power leave the 13.6 mW out. The activity comes from a run without cell
+delays, so glitch power is left out. The workload takes 156.5 nJ (g1_ir).
+
+10. IR drop
+===========
+
+Static IR drop is limited to 3% of the 0.7 V supply per rail at 1.25
+times the workload's power. Sign-off checks it as 2.4% (16.8 mV) at the
+workload's own power (Pearlwort-VIQ specification, section 8.8). It holds
+each rail ideal at the feed points of section 3 and measures from there
+to every cell and macro supply pin. The whole 3% is thus spent between
+the bumps and the cells inside the block. The drop of the package, the
+bumps and the chip's grid is not part of it and must be budgeted by the
+chip on top of it.
+
+The block's drop is listed below, from build/signoff/g1_ir/report.json
+(``ir_drop_pct``, ``ir_drop_mv`` of the worst rail) and the means from
+build/checks/ir_after/ir_summary_after.txt of the same run. The column at
+1.25 times is scaled, since static drop is linear in current.
+
+=====  =======  =====  ===========  =======  ======================  =====
+Rail   Worst    Worst  At 1.25       Mean     Worst place (um)        Run
+       (mV)     (%)    times (%)     (mV)
+=====  =======  =====  ===========  =======  ======================  =====
+VDD    9.32     1.33   1.66         4.85     clock buffer at         g1_ir
+                                             (103.95, 25.65)
+VSS    8.66     1.24   1.55         4.23     odd commit-queue macro  g1_ir
+                                             at (9.94, 164.06)
+Limit  16.8     2.4    3.0
+=====  =======  =====  ===========  =======  ======================  =====
+
+The drop summary and maps of the final sign-off run are delivered with the
+hand-off (section 11). For that run and its figures, see the manifest.
+
+11. Hand-off views
+==================
+
+``make handoff`` writes the files below into build/handoff/, together
+with ``MANIFEST.txt``, which lists every file with its sha256, its size,
+the commit of the build and the sign-off run it was copied from. The LEF
+and Liberty views are also committed under ``views/``, and sign-off
+compares the committed copies with those it finds built. The maps and
+tables of the first grid are copied from ``runs/``.
+
+==========================  ========================================  =========
+File                        Contents                                  Committed
+==========================  ========================================  =========
+``gds/viq.gds``             Layout merged with the kit's cells        no
+``lef/viq.lef``             LEF abstract                              ``views/``
+``lib/viq_*.lib``           Timing models, slow, typical and fast     ``views/``
+``spef/viq.*.spef``         Parasitics, slow, typical and fast        no
+``sdc/viq_*.sdc``           Stand-alone constraints, func and shift   no
+``netlist/viq.v``           Netlist without taps, fill and decap      no
+``netlist/viq_physical.v``  Netlist with every cell                   no
+``ir/*_before.*``           Drop maps and tables of the first grid    no
+``ir/``, other files        Drop tables, maps and summary of the run  no
+``activity/``               Workload activity as SAIF, with window    no
+==========================  ========================================  =========
+
+Each view names in its header the layout commit it was built from, the
+last commit that changed ``rtl/``, ``constraints/``, ``flow/``,
+``tools/`` or ``design.json``, marked ``-dirty`` when those have
+uncommitted changes. The manifest adds the commit of the build and the
+sign-off run with its verdict. The drop files and the activity are left
+out, as the manifest then states, when the sign-off run read another
+layout than the hand-off. For the commit and sign-off run of a delivery,
+see the manifest.
