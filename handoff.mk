@@ -17,10 +17,10 @@ HANDOFF_SDC     := constraints/viq_func.sdc
 HANDOFF_PYTHON  ?= python3
 
 # The views name the last commit that changed an input of the layout, and
-# mark it dirty while those inputs have changes. The tools' README is no
-# input. The Makefile, scripts/
-# and views/ are left out: they change with the views themselves, and would
-# make the committed views differ from the rebuilt.
+# mark it dirty while those inputs have changes. The Makefile, scripts/,
+# views/ and the tools' README are left out: they change with the views
+# or the documents, and would make the committed views differ from the
+# rebuilt.
 HANDOFF_INPUTS := rtl constraints flow tools design.json ':(exclude)tools/*.rst'
 HANDOFF_COMMIT := $(shell git log -1 --format=%h --abbrev=12 -- $(HANDOFF_INPUTS) 2>/dev/null)$(if \
                   $(shell git status --porcelain -- $(HANDOFF_INPUTS) 2>/dev/null),-dirty)
