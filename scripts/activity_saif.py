@@ -7,7 +7,8 @@
 ACTIVITY_TCL is the activity file of the sign-off power check, which sets
 each pin's toggle rate (per second) and share of time high over the
 workload's window. Writes the same figures as SAIF over that window, one
-instance a cell and one net a port. Exits 1 on a line it cannot read.
+instance a cell with its pins as nets, the form that OpenSTA's read_saif
+takes, and one net a port. Exits 1 on a line it cannot read.
 """
 
 import math
@@ -77,7 +78,7 @@ def main():
             stream.write(f"    ({escape(port)} {figures_text(ports[port])})\n")
         stream.write("  )\n")
         for cell in sorted(cells):
-            stream.write(f"  (INSTANCE {escape(cell)}\n    (PORT\n")
+            stream.write(f"  (INSTANCE {escape(cell)}\n    (NET\n")
             for pin in sorted(cells[cell]):
                 stream.write(f"      ({pin} {figures_text(cells[cell][pin])})\n")
             stream.write("    )\n  )\n")
