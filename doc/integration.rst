@@ -157,10 +157,8 @@ chip's tree with 2.43 fF at the slow corner (``views/viq_slow.lib``).
 The arrival at the block's 10,403 register and macro clock pins is given
 below in ps, taken midway between the early and late edge. It comes from
 the flow's timing step on the final layout with extracted parasitics
-(build/pnr/reports/clock_{slow,typical,fast}.rpt), the same layout that
-sign-off run rec1 reads. The project's clock report writes the same
-figures to build/checks/clock/clock_report_{slow,typical,fast}.log after
-that run.
+(``build/pnr/reports/clock_*.rpt``), and the project's clock report of
+the same ``make signoff`` gives the same figures.
 
 =======  ======  ===============  ======  ==============  =====
 Corner   Mean    Range            Skew    Port registers  Slew
@@ -306,23 +304,22 @@ layout but not checked by sign-off.
 ========
 
 The power of the workload run (``test=workload``, functional mode,
-typical corner, 3,473.9 ns of activity) is listed below. The figures are
-those of the IR run g1_ir on an earlier layout, build/snap_g1
-(build/signoff/g1_ir/report.json), and are replaced by those of the
-sign-off run rec1 (build/signoff/rec1/report.json) once it finishes.
+typical corner, 3,473.9 ns of activity) is listed below, from the
+sign-off run ``clean`` of ``make signoff`` on a clean checkout
+(``build/signoff/viq/report.json``).
 
-=====================================  ========  =========
-Figure                                 mW        Run
-=====================================  ========  =========
-Total (``power_mw``)                   45.05     g1_ir
-Clock network (``clock_power_mw``)     5.95      g1_ir
-Sequential (``sequential_power_mw``)   13.51     g1_ir
-Combinational                          11.90     g1_ir
-Macros (``macro_power_mw``), estimate  13.69     g1_ir
-Internal                               18.85     g1_ir
-Switching                              12.48     g1_ir
-Leakage (``leakage_power_mw``)         0.12      g1_ir
-=====================================  ========  =========
+=====================================  ========
+Figure                                 mW
+=====================================  ========
+Total (``power_mw``)                   44.76
+Clock network (``clock_power_mw``)     5.87
+Sequential (``sequential_power_mw``)   13.49
+Combinational                          11.71
+Macros (``macro_power_mw``), estimate  13.69
+Internal                               18.76
+Switching                              12.31
+Leakage (``leakage_power_mw``)         0.10
+=====================================  ========
 
 Clock, sequential, combinational and macro power add up to the total.
 The macro row holds the 13.6 mW that sign-off adds for the ten register
@@ -332,7 +329,7 @@ specification's estimate of 1.2 mW for each 32x46 and 2.0 mW for each
 macros' views (Pearlwort-VIQ specification, section 2.1), so the macro
 figure and the total are estimates. Internal, switching and leakage
 power leave the 13.6 mW out. The activity comes from a run without cell
-delays, so glitch power is left out. The workload takes 156.5 nJ (g1_ir).
+delays, so glitch power is left out.
 
 10. IR drop
 ===========
@@ -346,24 +343,24 @@ the bumps and the cells inside the block. The drop of the package, the
 bumps and the chip's grid is not part of it and must be budgeted by the
 chip on top of it.
 
-The block's drop is listed below, from build/signoff/g1_ir/report.json
-(``ir_drop_pct``, ``ir_drop_mv`` of the worst rail) and the means from
-build/checks/ir_after/ir_summary_after.txt of the same run. The column at
-1.25 times is scaled, since static drop is linear in current.
+The block's drop is listed below, from the same run (``ir_drop_pct`` and
+``ir_drop_mv`` of the worst rail, and the drop maps' summary for each
+rail). The column at 1.25 times is scaled, since static drop is linear in
+current.
 
-=====  =======  =====  ===========  =======  ======================  =====
-Rail   Worst    Worst  At 1.25       Mean     Worst place (um)        Run
-       (mV)     (%)    times (%)     (mV)
-=====  =======  =====  ===========  =======  ======================  =====
-VDD    9.32     1.33   1.66         4.85     clock buffer at         g1_ir
-                                             (103.95, 25.65)
-VSS    8.66     1.24   1.55         4.23     odd commit-queue macro  g1_ir
-                                             at (9.94, 164.06)
+=====  =======  =====  ===========  =======  ==============================
+Rail   Worst    Worst  At 1.25      Mean     Worst place (um)
+       (mV)     (%)    times (%)    (mV)
+=====  =======  =====  ===========  =======  ==============================
+VDD    8.91     1.27   1.59         4.81     bank 0 payload macro at
+                                             (96.19, 13.97)
+VSS    8.64     1.23   1.54         4.19     odd commit-queue macro at
+                                             (9.94, 164.06)
 Limit  16.8     2.4    3.0
-=====  =======  =====  ===========  =======  ======================  =====
+=====  =======  =====  ===========  =======  ==============================
 
-The drop summary and maps of the final sign-off run are delivered with the
-hand-off (section 11). For that run and its figures, see the manifest.
+The drop maps and tables of the run are delivered with the hand-off
+(section 11), beside those of the first grid.
 
 11. Hand-off views
 ==================

@@ -148,5 +148,14 @@ register files, in um2. A dash marks a figure that the run does not give.
      - +7.0
      - -
      - 0
-     - see ``signoff.rst``
+     - 10,101 (all cells)
      - ``signoff.rst``
+   * - One clean ``make signoff`` of 038b470, run clean
+     - sign-off
+     - +43.9
+     - 0
+     - +7.0
+     - 17 tracks
+     - 0
+     - 10,101 (all cells)
+     - ``signoff.rst``, ``handoff.rst``

@@ -51,9 +51,9 @@ from every bus, replays of slots 16 to 22, and speculative configuration
 packets at every commit-queue index. Each new check was seen to fail once
 on a broken copy of the bench. Six of the nine survivors were then caught.
 
-Five mutants survive, for the three reasons below. The first two are argued from
-the credit rule of Pearlwort-VIQ interface, section 3.1, and tested by the
-run directed_e (section 4). They are not proved on the RTL.
+Five mutants survive, for the three reasons below. The first two are
+argued from the credit rule of Pearlwort-VIQ interface, section 3.1, and
+tested by the run directed_e (section 4). They are not proved on the RTL.
 
 * Entry 23 of a bank (two mutants) and a payload write enable held high.
   The credit rule lets a bank hold 23 entries at most, because the slot

@@ -36,27 +36,27 @@ sign-off's. It split the drop at the three worst points of each rail as
 below (mV), against the layer budget of the specification, section 8.8,
 as it then stood.
 
-=====  ==============  =====  =====  =====  ===  =====
-Rail   Place (um)      Total  Rails  M5/M6  M7   M8/M9
-=====  ==============  =====  =====  =====  ===  =====
-VDD    (105.3, 25.6)   12.32  1.75   0.82   0.17  9.58
-VDD    (110.7, 155.2)  12.25  1.58   0.79   0.23  9.66
-VSS    (18.7, 176.0)   12.04  1.72   -0.02  0.39  9.95
-VSS    (18.7, 143.6)   11.72  1.98   0.42   0.36  8.96
-Budget                 16.80  6.80   5.00   2.50  2.50
-=====  ==============  =====  =====  =====  ===  =====
+======  ==============  =====  =====  =====  ====  =====
+Rail    Place (um)      Total  Rails  M5/M6  M7    M8/M9
+======  ==============  =====  =====  =====  ====  =====
+VDD     (105.3, 25.6)   12.32  1.75   0.82   0.17  9.58
+VDD     (110.7, 155.2)  12.25  1.58   0.79   0.23  9.66
+VSS     (18.7, 176.0)   12.04  1.72   -0.02  0.39  9.95
+VSS     (18.7, 143.6)   11.72  1.98   0.42   0.36  8.96
+Budget                  16.80  6.80   5.00   2.50  2.50
+======  ==============  =====  =====  =====  ====  =====
 
 The M8/M9 straps took four times their budget, and every other layer
 stayed well within its own. The power density map of the workload
 (``power_density_before.png``) shows 1 to 3 W/mm2 of cell power over the
-whole core, with the hot spots at or below the mean: within 12 um of
-them the cells drew 0.37 to 1.5 W/mm2. Clock cells gave 0.09 to 0.20 mW
-of that. With the macros' current taken out, the VDD hot spot fell from
-12.3 to 8.6 mV, and the VSS hot spot moved to the west edge at y = 48 um. The drop is
-therefore set by the distance from each rail's three bumps, through the
-M8/M9 mesh, to the macro columns at the east and west edges, whose
-current adds to the cells'. Local current at the compare arrays and age
-matrices does not make a hot spot.
+whole core, with the hot spots at or below the mean: within 12 um of them
+the cells drew 0.37 to 1.5 W/mm2. Clock cells gave 0.09 to 0.20 mW of
+that. With the macros' current taken out, the VDD hot spot fell from 12.3
+to 8.6 mV, and the VSS hot spot moved to the west edge at y = 48 um. The
+drop is therefore set by the distance from each rail's three bumps,
+through the M8/M9 mesh, to the macro columns at the east and west edges,
+whose current adds to the cells'. Local current at the compare arrays and
+age matrices does not make a hot spot.
 
 3. Fixes
 ========

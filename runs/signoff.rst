@@ -201,3 +201,41 @@ the clock report at three corners, SLVT share 5.7% of 71,228 cells (LVT
 26.0%, RVT 68.3%), utilization 53.3% placed and 55.4% routed, the
 floorplan and feed point checks, and the drop maps
 (``ir_fix.rst``).
+
+6. One clean make signoff, run clean
+====================================
+
+``make signoff`` was run once from a fresh clone of commit 038b470, with
+``build/`` a link to an empty folder, at the default thread count. It
+synthesized, laid out the block to GDS with the hold ECO, made the
+register files' run-time views and the LEF and Liberty views, ran the
+full sign-off without ``--record`` (``build/signoff/viq``, called
+``clean``), and then every project script, the hand-off and the tests of
+the own checks. It exited 0 after 3,522 s; the sign-off run itself took
+about 2,220 s. Its closing lines were these.
+
+.. code-block:: text
+
+   SIGNOFF PASS viq: 30 passed; not applicable: frozen, antenna, levels, faults
+   PASS  rebuilt      4 of 4 items passed, 9 s
+   PASS  record       20 of 20 items passed, 0 s
+   FLOORPLAN CHECK PASS
+   SOURCES CHECK PASS
+   SCAN CHECK PASS
+   XPROP PASS
+   CLOCK REPORT PASS (slow)
+   CLOCK REPORT PASS (typical)
+   CLOCK REPORT PASS (fast)
+   VT SHARE PASS: SLVT 5.7% of 71228 cells, limit 25%
+   UTILIZATION PASS: routed 55.4%, target 54%, at most 57%
+   HANDOFF CHECKS PASS
+   the view checks rejected all four faulty views
+   SIGN-OFF SCRIPTS PASS
+   make signoff exit 0, wall 3522 s
+
+The synthesized netlist, every stage's DEF and the final netlist equal
+byte for byte those of the working build at the same flow, and the
+figures of ``clean`` equal those of ``rec1`` (section 5), so the build
+repeats at its pinned thread count (four layout threads, set in
+``flow/settings.tcl``; synthesis gave the same netlist at four and eight
+threads). The rebuilt views equal the committed ones.
