@@ -159,3 +159,12 @@ register files, in um2. A dash marks a figure that the run does not give.
      - 0
      - 10,101 (all cells)
      - ``signoff.rst``, ``handoff.rst``
+   * - Power split of run clean and the fine-gate estimate
+     - sign-off
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``power_baseline.rst``
