@@ -59,11 +59,13 @@ type
   branch_t     : enum { BranchFree, BranchLive, BranchClosing };
 
   slot_r : record
-    state  : slot_state_t;
-    is_tag : boolean;
-    tag   : tag_t;
-    value : value_t;
-    owner : id_t;
+    state   : slot_state_t;
+    is_tag  : boolean;
+    tag     : tag_t;
+    value   : value_t;
+    pending : boolean;
+    latched : value_t;
+    owner   : id_t;
   end;
 
   entry_r : record
@@ -658,6 +660,18 @@ ruleset pick : slot_t do
     end;
     if next_read.valid then clear_bits(next_read.mask, pin_resolve); end;
 
+    -- capture write, one edge after the match, after the read stage has
+    -- taken the values from before this edge
+    for s : slot_t do
+      if slot[s].state = SlotHeld then
+        if slot[s].pending then
+          slot[s].value := slot[s].latched;
+          slot[s].pending := false;
+          undefine slot[s].latched;
+        end;
+      end;
+    end;
+
     clear_stage(next_grant);
     if granted then
       next_grant.valid := true;
@@ -699,12 +713,13 @@ ruleset pick : slot_t do
       end;
     end;
 
-    -- slot capture and replay
+    -- slot capture and replay; the value follows at the next edge
     for s : slot_t do
       if slot[s].state = SlotWait & wb_hit(pin_wb, slot[s].tag) &
          !replayed(slot[s].tag) then
         slot[s].state := SlotHeld;
-        slot[s].value := wb_value(pin_wb, slot[s].tag);
+        slot[s].pending := true;
+        slot[s].latched := wb_value(pin_wb, slot[s].tag);
       elsif slot[s].state = SlotHeld & slot[s].is_tag & replayed(slot[s].tag) then
         slot[s].state := SlotWait;
         undefine slot[s].value;
@@ -800,6 +815,8 @@ ruleset pick : slot_t do
       slot[pick].owner := pin_disp.id;
       slot[pick].state := SlotWait;
       slot[pick].is_tag := pin_disp.is_tag;
+      slot[pick].pending := false;
+      undefine slot[pick].latched;
       if !pin_disp.is_tag then
         undefine slot[pick].tag;
         slot[pick].state := SlotHeld;

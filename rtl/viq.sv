@@ -279,6 +279,7 @@ module viq
   ) u_scalar_table (
     .clk           (clk),
     .rst           (rst),
+    .scan_en       (scan_en),
     .wb_valid      ({wb_p3_valid, wb_p2_valid, wb_p1_valid, wb_p0_valid}),
     .wb_tag        ({wb_p3_tag, wb_p2_tag, wb_p1_tag, wb_p0_tag}),
     .wb_value      ({wb_p3_value, wb_p2_value, wb_p1_value, wb_p0_value}),

@@ -9,6 +9,7 @@ module viq_scalar_table
 ) (
   input  logic                                      clk,
   input  logic                                      rst,
+  input  logic                                      scan_en,
 
   // Scalar writeback pins
   input  logic [NUM_WB-1:0]                         wb_valid,
@@ -71,23 +72,34 @@ module viq_scalar_table
   // written held, so a waiting slot always holds a tag.
   logic [DEPTH-1:0]                      used_q;
   logic [DEPTH-1:0]                      held_q;
-  logic [DEPTH-1:0]                      is_tag_q;
+  logic                                  is_tag_q    [DEPTH];
   logic [STAG_W-1:0]                     tag_q       [DEPTH];
   logic [SCALAR_W-1:0]                   value_q     [DEPTH];
   logic [MASK_W-1:0]                     mask_q      [DEPTH];
 
   logic [DEPTH-1:0]                      used_next;
   logic [DEPTH-1:0]                      held_next;
-  logic [DEPTH-1:0]                      is_tag_next;
+  logic                                  is_tag_next [DEPTH];
   logic [STAG_W-1:0]                     tag_next    [DEPTH];
   logic [SCALAR_W-1:0]                   value_next  [DEPTH];
   logic [MASK_W-1:0]                     mask_next   [DEPTH];
 
   logic [DEPTH-1:0]                      slot_replayed;
   logic [NUM_WB-1:0]                     slot_hit    [DEPTH];
-  logic [SCALAR_W-1:0]                   capture_value [DEPTH];
   logic [DEPTH-1:0]                      granted;
   logic [DEPTH-1:0]                      killed;
+  logic [DEPTH-1:0]                      alloc_hit;
+  logic [DEPTH-1:0]                      resolve_hit;
+
+  // Capture write, one edge after the match
+  logic [DEPTH-1:0]                      capture_q;
+  logic [1:0]                            capture_port_q [DEPTH];
+  logic [1:0]                            capture_port   [DEPTH];
+  logic [SCALAR_W-1:0]                   capture_value  [DEPTH];
+
+  // Slot clock gates
+  logic [DEPTH-1:0]                      value_enable;
+  logic [DEPTH-1:0]                      tag_enable;
 
   logic [LANES-1:0][STAG_W-1:0]          alloc_tag;
   logic [LANES-1:0]                      alloc_replayed;
@@ -152,12 +164,34 @@ module viq_scalar_table
   // Port 0 has priority
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      capture_value[i] = wb_q_value[NUM_WB-1];
+      capture_port[i] = 2'(NUM_WB - 1);
       for (int p = NUM_WB - 2; p >= 0; p--) begin
         if (slot_hit[i][p]) begin
-          capture_value[i] = wb_q_value[p];
+          capture_port[i] = 2'(p);
         end
       end
+    end
+  end
+
+  // The value is written one edge after the match, from the previous
+  // cycle's writeback registers, which then hold the matched value. This
+  // keeps the slot clock gates' enables off the writeback compare. The
+  // value is first read two edges after the match, by a grant that the
+  // capture made possible.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      capture_q <= '0;
+    end else begin
+      capture_q <= capture_vec & ~killed;
+    end
+    for (int i = 0; i < DEPTH; i++) begin
+      capture_port_q[i] <= capture_port[i];
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      capture_value[i] = prev_value[capture_port_q[i]];
     end
   end
 
@@ -229,6 +263,18 @@ module viq_scalar_table
   // Slot next state
   // ------------------------------------------------------------------------
 
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      alloc_hit[i] = 1'b0;
+      for (int l = 0; l < LANES; l++) begin
+        if (alloc_valid[l] && (alloc_slot[l] == SLOT_W'(i))) begin
+          alloc_hit[i] = 1'b1;
+        end
+      end
+      resolve_hit[i] = resolve_valid & (|(mask_q[i] & resolve_mask));
+    end
+  end
+
   // Allocation goes last because it only writes a slot that was free at
   // the start of the cycle, whose stale mask may still match a kill.
   always_comb begin
@@ -237,7 +283,7 @@ module viq_scalar_table
       held_next[i]   = used_next[i] & (held_q[i] | capture_vec[i]) & ~replay_vec[i];
       is_tag_next[i] = is_tag_q[i];
       tag_next[i]    = tag_q[i];
-      value_next[i]  = capture_vec[i] ? capture_value[i] : value_q[i];
+      value_next[i]  = capture_value[i];
 
       if (resolve_valid) begin
         mask_next[i] = mask_q[i] & ~resolve_mask;
@@ -264,18 +310,74 @@ module viq_scalar_table
   end
 
   // ------------------------------------------------------------------------
-  // Slot registers
+  // Slot state registers
   // ------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
-    used_q   <= used_next;
-    held_q   <= held_next;
-    is_tag_q <= is_tag_next;
-    for (int i = 0; i < DEPTH; i++) begin
-      tag_q[i]   <= tag_next[i];
-      value_q[i] <= value_next[i];
-      mask_q[i]  <= mask_next[i];
+    used_q <= used_next;
+    held_q <= held_next;
+  end
+
+  // ------------------------------------------------------------------------
+  // Slot field registers, gated clocks
+  // ------------------------------------------------------------------------
+
+  // Each slot has one enable for its value, on two gates of 32 registers,
+  // and one for its tag and mask. A value gate opens only to write, so its
+  // registers take the new value with no hold path. Every gate is open
+  // during reset.
+  assign value_enable = alloc_hit | capture_q | {DEPTH{rst}};
+  assign tag_enable   = alloc_hit | resolve_hit | {DEPTH{rst}};
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_slot
+    logic                    value_low_clk;
+    logic                    value_high_clk;
+    logic                    tag_clk;
+    logic [SCALAR_W/2-1:0]   value_low_r;
+    logic [SCALAR_W/2-1:0]   value_high_r;
+    logic                    is_tag_r;
+    logic [STAG_W-1:0]       tag_r;
+    logic [MASK_W-1:0]       mask_r;
+
+    viq_clock_gate u_value_low_gate (
+      .clk         (clk),
+      .enable      (value_enable[i]),
+      .test_enable (scan_en),
+      .gclk        (value_low_clk)
+    );
+
+    viq_clock_gate u_value_high_gate (
+      .clk         (clk),
+      .enable      (value_enable[i]),
+      .test_enable (scan_en),
+      .gclk        (value_high_clk)
+    );
+
+    viq_clock_gate u_tag_gate (
+      .clk         (clk),
+      .enable      (tag_enable[i]),
+      .test_enable (scan_en),
+      .gclk        (tag_clk)
+    );
+
+    always_ff @(posedge value_low_clk) begin
+      value_low_r <= value_next[i][SCALAR_W/2-1:0];
     end
+
+    always_ff @(posedge value_high_clk) begin
+      value_high_r <= value_next[i][SCALAR_W-1:SCALAR_W/2];
+    end
+
+    always_ff @(posedge tag_clk) begin
+      is_tag_r <= is_tag_next[i];
+      tag_r    <= tag_next[i];
+      mask_r   <= mask_next[i];
+    end
+
+    assign value_q[i]  = {value_high_r, value_low_r};
+    assign is_tag_q[i] = is_tag_r;
+    assign tag_q[i]    = tag_r;
+    assign mask_q[i]   = mask_r;
   end
 
   assign free_vec = ~used_q;
