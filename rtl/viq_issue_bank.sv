@@ -144,9 +144,11 @@ module viq_issue_bank
   logic [HALF_W-1:0]                     rdata_high;
 
   logic                                  gate_enable;
+  logic [DEPTH-1:0]                      entry_enable;
+  logic [DEPTH-1:0]                      resolve_hit;
 
   // ------------------------------------------------------------------------
-  // Clock gate
+  // Bank clock gate
   // ------------------------------------------------------------------------
 
   assign gate_enable = (|valid_q) | alloc_valid | replay_valid | kill_valid | resolve_valid | flush | rst;
@@ -162,9 +164,8 @@ module viq_issue_bank
   // Free entry pick
   // ------------------------------------------------------------------------
 
-  // The lowest free entry takes the allocation fields in every cycle and
-  // only its valid bit waits for alloc_valid, which arrives late from
-  // dispatch. The fields of a free entry are never read.
+  // The lowest free entry is picked from the registered valid bits, so
+  // only alloc_valid arrives late from dispatch.
   always_comb begin
     alloc_found = 1'b0;
     fill        = '0;
@@ -335,15 +336,56 @@ module viq_issue_bank
     for (int i = 0; i < DEPTH; i++) begin
       if (fill[i]) begin
         src_ready_q[i] <= alloc_src_ready;
-        src_tag_q[i]   <= alloc_src_tag;
-        slot_q[i]      <= alloc_slot;
-        mask_q[i]      <= alloc_mask;
-        cq_idx_q[i]    <= alloc_cq_idx;
       end else begin
         src_ready_q[i] <= src_ready_now[i];
-        mask_q[i]      <= mask_resolved[i];
       end
     end
+  end
+
+  // ------------------------------------------------------------------------
+  // Entry fields, one gated clock an entry
+  // ------------------------------------------------------------------------
+
+  // An entry's fields change only when it is allocated or a resolve clears
+  // one of its mask bits. Its gate hangs on the free-running clock beside
+  // the bank gate, never below it, so that no register sees two gates.
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      resolve_hit[i] = resolve_valid & (|(mask_q[i] & resolve_mask));
+    end
+  end
+
+  assign entry_enable = alloc_hit | resolve_hit | {DEPTH{rst}};
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic                           entry_clk;
+    logic [NUM_SRC-1:0][VTAG_W-1:0] src_tag_r;
+    logic [SLOT_W-1:0]              slot_r;
+    logic [MASK_W-1:0]              mask_r;
+    logic [CQ_IDX_W-1:0]            cq_idx_r;
+
+    viq_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (entry_enable[i]),
+      .test_enable (scan_en),
+      .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (fill[i]) begin
+        src_tag_r <= alloc_src_tag;
+        slot_r    <= alloc_slot;
+        mask_r    <= alloc_mask;
+        cq_idx_r  <= alloc_cq_idx;
+      end else begin
+        mask_r    <= mask_resolved[i];
+      end
+    end
+
+    assign src_tag_q[i] = src_tag_r;
+    assign slot_q[i]    = slot_r;
+    assign mask_q[i]    = mask_r;
+    assign cq_idx_q[i]  = cq_idx_r;
   end
 
   assign free_count = free_count_q;
