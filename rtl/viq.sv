@@ -468,6 +468,7 @@ module viq
   viq_commit_queue u_commit_queue (
     .clk           (clk),
     .rst           (rst),
+    .scan_en       (scan_en),
     .alloc_valid   (cq_alloc_valid),
     .alloc_kind    (cq_alloc_kind),
     .alloc_done    (cq_alloc_done),

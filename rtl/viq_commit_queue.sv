@@ -7,6 +7,7 @@ module viq_commit_queue
 (
   input  logic                                clk,
   input  logic                                rst,
+  input  logic                                scan_en,
 
   // Allocation
   input  logic [1:0]                          alloc_valid,
@@ -48,6 +49,8 @@ module viq_commit_queue
   localparam int WORD_W  = 64;
   localparam int ROW_W   = CQ_IDX_W - 1;
   localparam int COUNT_W = CQ_IDX_W + 1;
+  localparam int GROUP   = 8;
+  localparam int GROUPS  = CQ_DEPTH / GROUP;
 
   // Flags of the four entries from base on, modulo the queue size. The
   // stages run from the top address bit down, and each keeps only the
@@ -157,6 +160,7 @@ module viq_commit_queue
   logic [CQ_DEPTH-1:0]                   done_next;
   logic [CQ_DEPTH-1:0]                   exc_next;
   logic [CQ_DEPTH-1:0]                   kind_next;
+  logic [GROUPS-1:0]                     group_enable;
 
   logic [3:0]                            window_done_q;
   logic [3:0]                            window_exc_q;
@@ -444,14 +448,50 @@ module viq_commit_queue
   end
 
   always_ff @(posedge clk) begin
-    done_q      <= done_next;
-    exc_q       <= exc_next;
-    kind_q      <= kind_next;
     pair_exc_q  <= pair_exc_next;
     pair_kind_q <= pair_kind_next;
     for (int b = 0; b < MASK_W; b++) begin
       first_q[b] <= first_next[b];
     end
+  end
+
+  // ------------------------------------------------------------------------
+  // Entry flag registers, one gated clock a group
+  // ------------------------------------------------------------------------
+
+  // A group of eight entries is clocked only when an allocation or a
+  // completion writes one of its entries, or in reset.
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      group_enable[g] = rst
+                      | (|alloc_at0[g*GROUP +: GROUP])
+                      | (|alloc_at1[g*GROUP +: GROUP])
+                      | (|completion_hit[g*GROUP +: GROUP]);
+    end
+  end
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    logic              group_clk;
+    logic [GROUP-1:0]  done_r;
+    logic [GROUP-1:0]  exc_r;
+    logic [GROUP-1:0]  kind_r;
+
+    viq_clock_gate u_flag_gate (
+      .clk         (clk),
+      .enable      (group_enable[g]),
+      .test_enable (scan_en),
+      .gclk        (group_clk)
+    );
+
+    always_ff @(posedge group_clk) begin
+      done_r <= done_next[g*GROUP +: GROUP];
+      exc_r  <= exc_next[g*GROUP +: GROUP];
+      kind_r <= kind_next[g*GROUP +: GROUP];
+    end
+
+    assign done_q[g*GROUP +: GROUP] = done_r;
+    assign exc_q[g*GROUP +: GROUP]  = exc_r;
+    assign kind_q[g*GROUP +: GROUP] = kind_r;
   end
 
   assign tail       = tail_q;
