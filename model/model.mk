@@ -29,8 +29,7 @@ define run_model
 	$(RUMUR) --threads $(MODEL_THREADS) --deadlock-detection off --max-errors 1 \
 	  --colour off $(if $(5),--bound $(5)) --output $(MODEL_DIR)/$(1).c $(MODEL_DIR)/$(1).m
 	$(MODEL_CC) -O2 -mcx16 -o $(MODEL_DIR)/$(1) $(MODEL_DIR)/$(1).c -lpthread
-	timeout $(MODEL_TIMEOUT) $(MODEL_DIR)/$(1) > $(MODEL_DIR)/$(1).log 2>&1; \
-	  status=$$?; \
+	status=0; timeout $(MODEL_TIMEOUT) $(MODEL_DIR)/$(1) > $(MODEL_DIR)/$(1).log 2>&1 || status=$$?; \
 	  grep -v 'states explored in' $(MODEL_DIR)/$(1).log | tail -4; \
 	  test $$status -ne 124 || { echo "$(1): time-out"; exit 1; }; \
 	  $(if $(4),grep -q '$(4)' $(MODEL_DIR)/$(1).log || { echo "$(1): expected '$(4)'"; exit 1; }, \
