@@ -62,6 +62,13 @@ for {set pass 0} {$pass < 3} {incr pass} {
 # 0.432 um holds whole sites and M5 tracks, 2.16 um whole rows and M4 tracks
 set core_width  [snap_up $core_width 0.432]
 set core_height [snap_up [expr {$aspect_ratio * $core_width}] 2.16]
+set sized_width  $core_width
+set sized_height $core_height
+
+# A kept outline holds the die, pins and bumps of an earlier release
+if {[llength $core_outline] == 2} {
+    lassign $core_outline core_width core_height
+}
 set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
 set core_x0 $core_margin
@@ -310,6 +317,7 @@ puts $report [format "%-34s %10d" "taps" $tap_count]
 puts $report [format "%-34s %10.1f um2" "tap area" $tap_area]
 puts $report [format "%-34s %10.2f" "area growth allowed" $area_growth]
 puts $report [format "%-34s %10.2f" "target utilization" $target_util]
+puts $report [format "%-34s %10.3f x %.3f um" "core sized from the netlist" $sized_width $sized_height]
 puts $report [format "%-34s %10.3f x %.3f um" "core" $core_width $core_height]
 puts $report [format "%-34s %10.3f x %.3f um" "die" $die_width $die_height]
 puts $report [format "%-34s %10.1f um2" "core area" $core_area]

@@ -80,6 +80,9 @@ set target_util      0.54
 set area_growth      1.15
 set aspect_ratio     1.5
 set core_margin      2.16
+# Release 1.0's core, kept while the placed utilization stays within a
+# point of the target. Empty sizes the core from the netlist.
+set core_outline     {117.072 177.120}
 set tap_master       TAPCELL_ASAP7_75t_L
 set tap_distance     25
 set tap_min_row      14.0
