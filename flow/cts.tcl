@@ -7,6 +7,7 @@ set_thread_count $thread_count
 
 read_stage {slow fast} $::env(STAGE_IN)
 set out   $::env(PNR_DIR)
+set db    [ord::get_db]
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
@@ -37,8 +38,12 @@ if {$clock_net eq "NULL"} {
     error "clock port $clock_pin drives no net"
 }
 
-set free_pins  {}
-set cq_pins    {}
+# A bank gate clocks a whole bank and stands at the tap level. Every other
+# gate clocks one slot, entry or group of flags and stands at the leaf
+# level.
+set free_pins   {}
+set cq_pins     {}
+set leaf_gates  {}
 foreach iterm [$clock_net getITerms] {
     if {[$iterm isOutputSignal]} {
         continue
@@ -46,8 +51,9 @@ foreach iterm [$clock_net getITerms] {
     set inst   [$iterm getInst]
     set master [$inst getMaster]
     if {[string match ICG* [$master getName]]} {
-        if {![regexp {^u_bank([0-9]+)[./]} [$inst getName] -> bank]} {
-            error "clock gate [$inst getName] lies in no bank"
+        if {![regexp $bank_gate_pattern [$inst getName] -> bank]} {
+            lappend leaf_gates $inst
+            continue
         }
         if {[info exists gate($bank)]} {
             error "bank $bank has two clock gates, [$gate($bank) getName] and [$inst getName]"
@@ -61,6 +67,9 @@ foreach iterm [$clock_net getITerms] {
 }
 if {[lsort [array names gate]] ne {0 1 2 3}} {
     error "clock gates found for banks [lsort [array names gate]], expected 0 to 3"
+}
+if {[llength $leaf_gates] == 0} {
+    error "no leaf clock gate found"
 }
 
 # Each gate clocks its bank's entries, age matrix and payload macros
@@ -84,6 +93,24 @@ foreach bank {0 1 2 3} {
 }
 if {[llength $cq_pins] == 0} {
     error "the free-running clock reaches no commit-queue macro"
+}
+
+# A leaf gate drives its registers with no buffer below it
+foreach inst $leaf_gates {
+    set leaf_pins($inst) {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} {
+            error "leaf gate [$inst getName] drives [pin_name $iterm], which is no register"
+        }
+        lappend leaf_pins($inst) $iterm
+    }
+    if {[llength $leaf_pins($inst)] == 0} {
+        error "leaf gate [$inst getName] clocks no register"
+    }
 }
 
 # --------------------------------------------------------------------------
@@ -127,6 +154,93 @@ foreach bank {0 1 2 3} {
     }
 }
 
+# --------------------------------------------------------------------------
+# Leaf gates split by location
+# --------------------------------------------------------------------------
+
+# A slot's or entry's registers lie where their readers are, spread over
+# up to 60 um, which no gate can drive as one leaf. Each gate's registers
+# are halved along the longer side until every part is a leaf cluster,
+# and each further part gets a gate of its own on the same enable.
+proc split_cluster {pins} {
+    set xs {}
+    set ys {}
+    foreach iterm $pins {
+        lassign [pin_xy $iterm] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set span [expr {round($::leaf_gate_span * $::dbu)}]
+    if {[llength $pins] <= $::leaf_gate_sinks && $dx <= $span && $dy <= $span} {
+        return [list $pins]
+    }
+    set axis [expr {$dx >= $dy ? 0 : 1}]
+    set keyed {}
+    foreach iterm $pins {
+        lappend keyed [list [lindex [pin_xy $iterm] $axis] $iterm]
+    }
+    set sorted {}
+    foreach pair [lsort -integer -index 0 $keyed] {
+        lappend sorted [lindex $pair 1]
+    }
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_cluster [lrange $sorted 0 $half-1]] [split_cluster [lrange $sorted $half end]]]
+}
+
+set gate_master [$db findMaster $leaf_gate_cell]
+if {$gate_master eq "NULL"} {
+    error "no master $leaf_gate_cell"
+}
+set split_gates {}
+set split_count 0
+foreach inst $leaf_gates {
+    $inst swapMaster $gate_master
+    set parts [split_cluster $leaf_pins($inst)]
+    set leaf_pins($inst) [lindex $parts 0]
+    lappend split_gates $inst
+    foreach part [lrange $parts 1 end] {
+        set clone [odb::dbInst_create $block $gate_master clock_gate_split_$split_count]
+        set net [odb::dbNet_create $block clock_gate_split_net_$split_count]
+        foreach pin {ENA SE} {
+            [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
+        }
+        [$clone findITerm GCLK] connect $net
+        foreach iterm $part {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        set leaf_pins($clone) $part
+        lappend split_gates $clone
+        incr split_count
+    }
+}
+puts "leaf gates: [llength $leaf_gates] from the netlist, [llength $split_gates] after the split"
+set leaf_gates $split_gates
+
+# Each leaf gate belongs to the region that holds its registers' centre,
+# and stands at that centre
+foreach inst $leaf_gates {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $leaf_pins($inst) {
+        lassign [pin_xy $iterm] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $leaf_pins($inst)]
+    set x [expr {$sum_x / $count}]
+    set y [expr {$sum_y / $count}]
+    set leaf_xy($inst) [list $x $y]
+    if {$x < $center_x} {
+        set tap [expr {$y < $center_y ? "west_south" : "west_north"}]
+    } else {
+        set tap bank[band_of $y]
+    }
+    set leaf_tap($inst) $tap
+}
+
 foreach tap $taps {
     if {[llength $tap_pins($tap)] == 0} {
         error "tap $tap has no free-running registers"
@@ -150,6 +264,12 @@ foreach tap $taps {
 # apart from the registers. They are hung on the register trees after it.
 foreach iterm [concat $cq_pins $payload_pins(0) $payload_pins(1) $payload_pins(2) $payload_pins(3)] {
     $iterm disconnect
+}
+
+# Leaf gates likewise, or the tree builder would put a leaf buffer above
+# each of them
+foreach inst $leaf_gates {
+    [$inst findITerm CLK] disconnect
 }
 
 # --------------------------------------------------------------------------
@@ -193,12 +313,51 @@ foreach tap $taps {
     set tap_inst($tap) $buffer
 }
 
+# The leaf gates of a region get a tap of their own, whose tree ends at the
+# gates. A gate thus stands where a leaf buffer would, and its registers
+# see one gate and no buffer below it.
+set spine_net [lindex $trunk_nets end]
+set gate_taps {}
+foreach tap $taps {
+    set pins {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach inst $leaf_gates {
+        if {$leaf_tap($inst) ne $tap} {
+            continue
+        }
+        set clock_pin [$inst findITerm CLK]
+        $clock_pin connect $spine_net
+        lappend pins [pin_name $clock_pin]
+        lassign $leaf_xy($inst) x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    if {[llength $pins] == 0} {
+        continue
+    }
+    set count [llength $pins]
+    set buffer [insert_buffer -load_pins $pins -buffer_cell $tap_cell \
+        -location [list [um [expr {$sum_x / $count}]] [um [expr {$sum_y / $count}]]] \
+        -buffer_name clock_tap_gates_$tap -net_name clock_gates_$tap]
+    set gate_tap_net($tap) [[$buffer findITerm Y] getNet]
+    set gate_tap_inst($tap) $buffer
+    lappend gate_taps $tap
+}
+puts "leaf gate taps: $gate_taps"
+
 # Each gate stands beside its band's tap, in place of the tap buffer level
 foreach bank {0 1 2 3} {
     lassign $tap_xy(bank$bank) x y
     set x [expr {$x - $gate_offset}]
     $gate($bank) setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $gate($bank) setPlacementStatus PLACED
+}
+foreach inst $leaf_gates {
+    lassign $leaf_xy($inst) x y
+    set box [$inst getBBox]
+    $inst setLocation [expr {round($x - ([$box xMax] - [$box xMin]) / 2)}] [expr {round($y - ([$box yMax] - [$box yMin]) / 2)}]
+    $inst setPlacementStatus PLACED
 }
 detailed_placement -max_displacement $max_displacement
 
@@ -223,6 +382,9 @@ foreach tap $taps {
 }
 foreach bank {0 1 2 3} {
     lappend leaf_roots [$gated_net($bank) getName]
+}
+foreach tap $gate_taps {
+    lappend leaf_roots [$gate_tap_net($tap) getName]
 }
 
 clock_tree_synthesis -clk_nets $leaf_roots \
@@ -348,6 +510,13 @@ read_constraints $::env(SDC_FILE)
 foreach tap $taps {
     set branch_root($tap) [$tap_inst($tap) findITerm A]
     set branch_pins($tap) $tap_pins($tap)
+}
+foreach tap $gate_taps {
+    set branch_root(gates_$tap) [$gate_tap_inst($tap) findITerm A]
+    set branch_pins(gates_$tap) {}
+}
+foreach inst $leaf_gates {
+    lappend branch_pins(gates_$leaf_tap($inst)) {*}$leaf_pins($inst)
 }
 lappend branch_pins(west_north) {*}$cq_pins
 foreach bank {0 1 2 3} {

@@ -215,6 +215,11 @@ set leaf_cluster_size   24
 set leaf_cluster_span   25.0
 # gate beside its band's tap, west of it (um)
 set gate_offset         2.0
+set bank_gate_pattern   {^u_bank([0-9]+)[./]u_clock_gate[./]}
+# Leaf gates: cell, and the cluster that one gate drives
+set leaf_gate_cell      ICGx5_ASAP7_75t_L
+set leaf_gate_sinks     16
+set leaf_gate_span      25.0
 # least shortfall of a branch that earns a delay buffer (ps)
 set branch_tolerance    8
 set balance_passes      8
