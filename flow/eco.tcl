@@ -61,14 +61,19 @@ proc hold_endpoints {margin} {
 set eco_hold_margin 8
 set eco_delay_cell  BUFx2_ASAP7_75t_L
 
+# The passes pad to 1 ps more, because the new cells' wires are estimated
+# until the patched layout is extracted. Padded to the margin alone, one
+# endpoint stayed under 8 ps after extraction (8.0 to one decimal).
+set eco_pad_margin  9
+
 set summary [file join $reports eco.rpt]
 set channel [open $summary w]
 puts $channel "Hold ECO of $design on extracted parasitics (ps)"
 puts $channel ""
 
 set before [corner_slacks]
-set targets [hold_endpoints $eco_hold_margin]
-puts $channel [format "%-44s %8d" "fast hold endpoints under $eco_hold_margin ps" [dict size $targets]]
+set targets [hold_endpoints $eco_pad_margin]
+puts $channel [format "%-44s %8d" "fast hold endpoints under $eco_pad_margin ps" [dict size $targets]]
 dict for {pin slack} $targets {
     puts $channel [format "  %-42s %8.1f" $pin $slack]
 }
@@ -99,7 +104,7 @@ foreach pass {1 2} {
             -buffer_name eco_hold_$delay_cells -net_name eco_hold_net_$delay_cells
         incr delay_cells
     }
-    set short [hold_endpoints $eco_hold_margin]
+    set short [hold_endpoints $eco_pad_margin]
 }
 
 # --------------------------------------------------------------------------
