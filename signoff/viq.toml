@@ -66,6 +66,15 @@ committed = "views/viq_*.lib"
 built     = "build/handoff/lib/viq_*.lib"
 
 # --------------------------------------------------------------------------
+# Goals of release 1.1
+# --------------------------------------------------------------------------
+
+# Workload power at TT, against 44.76 mW in release 1.0
+[[goal]]
+figure = "power_mw"
+max    = 40.0
+
+# --------------------------------------------------------------------------
 # Extra testbench run
 # --------------------------------------------------------------------------
 
