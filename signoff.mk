@@ -125,6 +125,21 @@ test-clock-report: $$(CLOCK_LAYOUT)
 	@echo "clock report rejected the tree with a weak tap buffer"
 
 # --------------------------------------------------------------------------
+# Workload power before routing
+# --------------------------------------------------------------------------
+
+# An estimate on a placed database with placement parasitics. The activity
+# is that of sign-off's simulation of the same netlist (runs/gating.rst).
+POWER_LAYOUT ?= $(PNR_DIR)/7_cts.odb
+
+power-placed: $(SIGNOFF_VIEWS)
+	@test -n "$(POWER_ACTIVITY)" || { echo "power-placed: POWER_ACTIVITY is not set"; exit 1; }
+	mkdir -p $(CHECK_DIR)/power_placed
+	POWER_LAYOUT=$(POWER_LAYOUT) POWER_ACTIVITY=$(POWER_ACTIVITY) POWER_DIR=$(CHECK_DIR)/power_placed \
+	  $(CHECK_ENV) $(PNR_RUN) scripts/power_placed.tcl > $(CHECK_DIR)/power_placed.log 2>&1
+	@grep '^POWER\|^annotated' $(CHECK_DIR)/power_placed.log
+
+# --------------------------------------------------------------------------
 # Threshold flavours and utilization
 # --------------------------------------------------------------------------
 
@@ -222,6 +237,6 @@ signoff: python-modules final $(PNR_DIR)/lib/.done handoff-views
 test-signoff-scripts: test-scan-shift test-xprop test-clock-report test-vt-share test-utilization test-ir-maps \
                       test-check-floorplan test-check-sources test-handoff-checks
 
-.PHONY: signoff python-modules scan-shift test-scan-shift xprop test-xprop clock-report test-clock-report \
+.PHONY: signoff power-placed python-modules scan-shift test-scan-shift xprop test-xprop clock-report test-clock-report \
         vt-share test-vt-share utilization test-utilization ir-maps ir-layers \
         test-ir-maps test-signoff-scripts
