@@ -314,3 +314,74 @@ the closure on the final grid and from reading the routed layout.
      - low
      - Each buffer of the tree is centred on a pair of M5 straps.
      - Sign-off IR check, ``runs/ir_fix.rst``.
+
+4. Release 1.1 rows
+===================
+
+The plan for release 1.1 (fine clock gates for 40.0 mW at the workload)
+was reviewed in the same way before its RTL was written. Its faults and
+the runs that cover them are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 31 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R28
+     - The 40.0 mW goal was not derived. A slot value gate enabled by the
+       registered waiting state stays open for 11 of 24 slots in every
+       cycle of the workload, which leaves 0.8 to 1.0 mW and puts the goal
+       on the line, and the leaf clock nets below the gates (about 2 mW)
+       were not counted.
+     - high
+     - The saving of each group was derived from release 1.0's power
+       table and enable counts before the RTL changed (37.5 mW expected).
+       The slot value is gated by a registered capture pulse, open in
+       16.7% of cycles against 37.8% on the waiting state. The placed
+       netlist was estimated at 39.2 mW before routing.
+     - ``runs/power_baseline.rst``, the placement estimate of the first
+       tree and the sign-off power figure against the goal
+       (``runs/power_gating.rst``).
+   * - R29
+     - One more gate level takes insertion from 295.7 ps to about 343 ps
+       against 350, and entry gates below the bank gate put two gates in
+       series. The 1.0 tree script stops on a gate that lies in no bank,
+       and registers one gate later than their drivers eat the 7 ps of
+       fast-corner hold.
+     - high
+     - Each fine gate replaces a leaf buffer as the last level, at the
+       centre of its registers. Entry gates hang on the free-running
+       clock. The tree script tells bank gates from leaf gates by name,
+       splits a gate whose registers spread beyond one leaf cluster into
+       copies on the same enable, and hangs each region's leaf gates on a
+       tap of their own.
+     - Own clock report at three corners and fast-corner hold at the
+       first tree (``runs/gating.rst``), sign-off clocks check.
+   * - R30
+     - Release 1.0 caught 27 of 30 mutants against 26, and the testbench
+       is locked, so an enable forced open or shut that the twelve runs
+       do not observe becomes a survivor that no new test can answer in
+       this release.
+     - medium
+     - Enables cover exactly the loads that the runs exercise
+       (allocation, capture, resolve, completion). Coverage and mutants
+       ran on the landing of gating in each module. A survivor is listed
+       as a miss and its test is later work. The design and the draw are
+       never changed to remove it.
+     - Sign-off coverage and mutants on each landing, and the survivors
+       listed in ``runs/bench.rst``.
+   * - R31
+     - Shrinking the outline with the netlist moves the die, the bump
+       array centre, the feed points and the 1,597 pins by which the
+       chip's 64 instances are placed.
+     - medium
+     - The core shrinks only if the placed utilization falls more than a
+       point below 54%. It placed at 53.5% on release 1.0's core, so the
+       outline is kept, and the 1.1 LEF equals the 1.0 LEF apart from its
+       header.
+     - Floorplan report, utilization script and floorplan check, and the
+       LEF comparison in Pearlwort-VIQ integration notes.

@@ -92,3 +92,48 @@ scratch copy caught 27 of 30 and 18 of 20, the same as without it, with
 the survivors listed above. Those two survivors are thus shown
 unreachable by every sequence the run tried and argued unreachable in
 general, which the specification now states.
+
+5. Release 1.1 landings
+=======================
+
+The fine clock gates landed one module at a time, and each landing had
+its own run of ``signoff run signoff/viq.toml --only
+design,bench,coverage,mutants`` on the locked testbench. Runs ``mut_scalar``,
+``mut_bank`` and ``mut_cq`` hold the scalar table alone, then the banks as
+well, then the commit queue as well, which is the RTL of release 1.1. The
+results are listed below.
+
+===============================  ==========  ==========  ==========  ==========
+Figure                           Bar         mut_scalar  mut_bank    mut_cq
+===============================  ==========  ==========  ==========  ==========
+Runs passed                      every run   12 of 12    12 of 12    12 of 12
+Micro-ops per 1,000 cycles       1,990       1,999       1,999       1,999
+Same, every tag at 8 cycles      1,990       2,000       2,000       2,000
+Line coverage                    90%         100%        100%        100%
+Branch coverage                  90%         100%        100%        100%
+Mutants caught, all modules      26 of 30    27          26          26
+Mutants caught, control logic    14 of 20    18 (1 set   17          17
+                                             aside)
+Check time, mutants                          645 s       686 s       694 s
+===============================  ==========  ==========  ==========  ==========
+
+The mutant check passes on every landing, so nothing is listed in
+``tb/pending``. Seven mutants survive on the RTL of release 1.1. Five
+belong to the classes of section 3 (entry 23 twice, entry 22 in the free
+count, a payload write enable held high, the odd commit-queue macro
+clocked on the falling edge). Two are new with the gates, and the locked
+testbench cannot catch them, so they stand as listed misses whose tests
+are later work:
+
+* The clock of one bank entry's gate inverted (``u_bank1.g_entry[22]``).
+  The entry's fields are then written at the falling edge after the
+  allocation, from dispatch registers that still hold the same values,
+  and are first read a cycle later. Zero-delay simulation cannot see the
+  half-cycle shift. A gate-level check of the gate's clock polarity, or a
+  timing check, would catch it.
+* ``resolve_valid`` held high in a slot's mask update. The slot's tag
+  gate opens only on an allocation, which overwrites the mask, or on a
+  resolve that names one of its bits, when ``resolve_valid`` is high
+  anyway, so the gate hides the mutant, which is argued equivalent on
+  every sequence and not proved. Run ``mut_scalar`` set it aside, and
+  runs ``mut_bank`` and ``mut_cq`` counted it as a survivor.
