@@ -342,7 +342,7 @@ the runs that cover them are listed below.
        table and enable counts before the RTL changed (37.5 mW expected).
        The slot value is gated by a registered capture pulse, open in
        16.7% of cycles against 37.8% on the waiting state. The placed
-       netlist was estimated at 39.2 mW before routing.
+       netlist was estimated at 39.1 mW before routing.
      - ``runs/power_baseline.rst``, the placement estimate of the first
        tree and the sign-off power figure against the goal
        (``runs/power_gating.rst``).

@@ -168,3 +168,12 @@ register files, in um2. A dash marks a figure that the run does not give.
      - -
      - -
      - ``power_baseline.rst``
+   * - Power of release 1.1, run q1, against run clean
+     - sign-off (partial)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``power_gating.rst``

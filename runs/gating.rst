@@ -91,13 +91,13 @@ The figures are listed below (mW, register files' fixed 13.6 mW added).
 Layout                      Register  Clock tree  Logic   Total
 ==========================  ========  ==========  ======  =====
 1.0, first tree             13.5      6.05        11.7    44.9
-1.1 (cts3), first tree      7.82      6.13        11.5    39.2
+1.1 (cts3), first tree      7.82      6.13        11.5    39.1
 ==========================  ========  ==========  ======  =====
 
 The estimate of ``runs/power_baseline.rst`` was 37.5 mW with 160 gates.
-The first tree came 1.7 mW above it, which the 880 gate copies, their
+The first tree came 1.6 mW above it, which the 880 gate copies, their
 enable wiring and the extra hold buffers account for in part. It left
-0.8 mW under the 40.0 mW goal, so routing went ahead.
+0.9 mW under the 40.0 mW goal, so routing went ahead.
 ``runs/power_gating.rst`` compares the routed result with both.
 
 4. Not checked

@@ -3,14 +3,17 @@
 # power_groups.py : sign-off power split by unit and group
 # ==========================================================================
 """Usage: power_groups.py INSTANCES_TSV PINS_TSV FLOPS_TSV SPEF ACTIVITY LIMITS LIB... [--json OUT]
+                      [--compare BEFORE_JSON]
 
 INSTANCES_TSV is the sign-off power table, PINS_TSV the pin table of the
 same layout (power_nets.tcl), FLOPS_TSV the clock-pin share of each
 register (power_clock_pins.tcl), SPEF and ACTIVITY the parasitics and
 activity of the power run, LIMITS the sign-off limits that hold
 macro_mw, and LIB the Liberty files whose pin capacitances load the leaf
-clock nets. Prints the tables in mW and writes the figures of the gated
-register groups to OUT.
+clock nets. Prints the tables in mW, with the open fraction of every
+leaf clock gate where the layout has them, and writes the figures of the
+gated register groups to OUT. BEFORE_JSON, written by an earlier run on
+another layout, adds the tables of both side by side.
 """
 
 import argparse
@@ -23,23 +26,60 @@ import sys
 UNITS = ["u_dispatch", "u_scalar_table", "u_cancel", "u_bank0", "u_bank1", "u_bank2",
          "u_bank3", "u_commit_queue", "top level", "clock tree", "macros"]
 
-# Registers of the planned fine gates, with the key of the gate that
-# each bit falls under
+# Registers of the fine gates, by the names of release 1.0 (planned) and
+# 1.1 (built). Each pattern gives the unit and the register index, and the
+# commit queue's flags fall under one gate a group of eight entries.
 GATED = {
-    "scalar slots": (re.compile(r"^u_scalar_table\.(value_q|tag_q|is_tag_q|mask_q)\[(\d+)\]"),
-                     lambda match: ("u_scalar_table", int(match.group(2)))),
-    "bank entries": (re.compile(r"^(u_bank\d)\.(src_tag_q|slot_q|cq_idx_q|mask_q)\[(\d+)\]"),
-                     lambda match: (match.group(1), int(match.group(3)))),
-    "commit queue": (re.compile(r"^u_commit_queue\.(done_q|exc_q|kind_q)\[(\d+)\]"),
-                     lambda match: ("u_commit_queue", int(match.group(2)) // 8)),
+    "scalar slots": [
+        re.compile(r"^(?P<unit>u_scalar_table)\.(value_q|tag_q|is_tag_q|mask_q)\[(?P<index>\d+)\]"),
+        re.compile(r"^(?P<unit>u_scalar_table)\.g_slot\[(?P<index>\d+)\]\."
+                   r"(value_low_r|value_high_r|is_tag_r|tag_r|mask_r)\b"),
+    ],
+    "bank entries": [
+        re.compile(r"^(?P<unit>u_bank\d)\.(src_tag_q|slot_q|cq_idx_q|mask_q)\[(?P<index>\d+)\]"),
+        re.compile(r"^(?P<unit>u_bank\d)\.g_entry\[(?P<index>\d+)\]\.(src_tag_r|slot_r|cq_idx_r|mask_r)\b"),
+    ],
+    "commit queue": [
+        re.compile(r"^(?P<unit>u_commit_queue)\.(done_q|exc_q|kind_q)\[(?P<index>\d+)\]"),
+        re.compile(r"^(?P<unit>u_commit_queue)\.g_group\[(?P<group>\d+)\]\.(done_r|exc_r|kind_r)\[(?P<bit>\d+)\]"),
+    ],
 }
-# Hold cells are keyed by the register index, which for the commit queue
-# is the entry and not its group of eight
-ENTRY = {
-    "scalar slots": lambda match: ("u_scalar_table", int(match.group(2))),
-    "bank entries": lambda match: (match.group(1), int(match.group(3))),
-    "commit queue": lambda match: ("u_commit_queue", int(match.group(2))),
-}
+QUEUE_GROUP = 8
+
+# Leaf gate kinds of release 1.1, told apart by the registers they clock
+GATE_KINDS = ["slot value", "slot tag", "bank entry", "commit-queue flags"]
+
+ROLES = ["leaf buffers", "buffers above leaf gates", "leaf gates", "trunk, taps, tree and delay buffers",
+         "macro clock buffers", "bank clock gates"]
+
+GROUPS = ["flop clock pins", "flop data pins", "register outputs", "clock tree", "enable logic",
+          "leaf gate enables", "data wiring", "other logic", "leakage", "macros"]
+
+BANK_GATE = re.compile(r"^u_bank\d+\.u_clock_gate\.")
+HOLD_BUFFER = re.compile(r"^(eco_)?hold_?\d+$")
+
+
+def gated_register(name):
+    """Group, gate key, register index and leaf gate kind of a gated register."""
+    for group, patterns in GATED.items():
+        for pattern in patterns:
+            match = pattern.match(name)
+            if not match:
+                continue
+            found = match.groupdict()
+            unit = found["unit"]
+            if "group" in found:
+                index = int(found["group"]) * QUEUE_GROUP + int(found["bit"])
+            else:
+                index = int(found["index"])
+            gate = index // QUEUE_GROUP if group == "commit queue" else index
+            if group == "scalar slots":
+                kind = "slot value" if "value" in match.group(0) else "slot tag"
+            else:
+                kind = {"bank entries": "bank entry", "commit queue": "commit-queue flags"}[group]
+            return group, (unit, gate), (group, unit, index), kind
+    return None
+
 
 MW = 1e3
 
@@ -54,6 +94,10 @@ def is_register(cell):
 
 def is_macro(cell):
     return cell.startswith("fakeregfile")
+
+
+def is_leaf_gate(name, cell):
+    return cell.startswith("ICG") and not BANK_GATE.match(name)
 
 
 def open_text(path):
@@ -202,13 +246,30 @@ def unit_of_name(name):
     return head if head in UNITS and "." in name else "top level"
 
 
-def logic_units(netlist, clock):
+def gate_units(netlist):
+    """Unit of every clock gate. A copy made by the clock tree has no RTL
+    path, so it takes the unit of the registers that it clocks."""
+    units = {}
+    for inst, cell in netlist.cell.items():
+        if not cell.startswith("ICG"):
+            continue
+        units[inst] = unit_of_name(inst)
+        if units[inst] == "top level":
+            sinks = {unit_of_name(load) for load, _ in netlist.loads[netlist.pins[inst].get("GCLK")]}
+            if len(sinks) == 1:
+                units[inst] = sinks.pop()
+    return units
+
+
+def logic_units(netlist, clock, gate_unit):
     """Share of each unit in every logic cell, by the registers around it."""
     def endpoint(inst):
         cell = netlist.cell.get(inst, "PORT")
         if not inst:
             return None
-        if is_register(cell) or is_macro(cell) or cell.startswith("ICG"):
+        if cell.startswith("ICG"):
+            return gate_unit[inst]
+        if is_register(cell) or is_macro(cell):
             return unit_of_name(inst)
         return False
 
@@ -333,9 +394,41 @@ def hold_logic(netlist, clock, members):
     return hold, select
 
 
+def enable_cone(netlist, clock, gates):
+    """Cells that only form the enables of the given gates: every load of
+    such a cell is an ENA pin of one of them or another such cell."""
+    targets = {(gate, "ENA") for gate in gates}
+    candidates = set()
+    frontier = [netlist.pins[gate]["ENA"] for gate in gates if "ENA" in netlist.pins[gate]]
+    for _ in range(12):
+        following = []
+        for net in frontier:
+            inst = netlist.driver.get(net, ("", ""))[0]
+            cell = netlist.cell.get(inst, "")
+            if not inst or inst in candidates or inst in clock or is_register(cell) or is_macro(cell):
+                continue
+            candidates.add(inst)
+            following += netlist.inputs(inst)
+        frontier = following
+    cone = set()
+    changed = True
+    while changed:
+        changed = False
+        for inst in candidates - cone:
+            loads = [(load, pin) for out in netlist.outputs(inst) for load, pin in netlist.loads[out]]
+            if loads and all(item in targets or item[0] in cone for item in loads):
+                cone.add(inst)
+                changed = True
+    return cone
+
+
 # --------------------------------------------------------------------------
 # Report
 # --------------------------------------------------------------------------
+
+def label(kind, unit):
+    return {"slot value": "value", "slot tag": "tag", "commit-queue flags": "flags"}.get(kind, unit[2:])
+
 
 def table(title, rows, total=None):
     width = max(len(row[0]) for row in rows + [("Total", 0)]) + 2
@@ -344,6 +437,74 @@ def table(title, rows, total=None):
         print(f"  {name:<{width}}{value * MW:9.3f}" + "".join(f"  {item}" for item in rest))
     if total is not None:
         print(f"  {'Total':<{width}}{total * MW:9.3f}")
+    print()
+
+
+def clock_parts(summary):
+    """Clock tree power (internal and switching) in three parts: the gated
+    registers' share of their leaf nets, the gates, and every clock buffer
+    without that share."""
+    roles = summary["clock_roles"]
+
+    def role_w(name):
+        item = roles.get(name, {})
+        return item.get("internal_w", 0.0) + item.get("switching_w", 0.0)
+
+    leaf = sum(item["leaf_net_w"] for item in summary["gated"].values())
+    gates = role_w("leaf gates") + role_w("bank clock gates")
+    buffers = sum(role_w(name) for name in roles) - gates
+    if roles.get("leaf gates"):
+        gates -= leaf
+    else:
+        buffers -= leaf
+    return {"gated leaf nets": leaf, "clock gates": gates, "clock buffers": buffers}
+
+
+def compare(before, after):
+    def rows(title, names, old, new, old_count=None, new_count=None):
+        print(title)
+        counted = old_count is not None
+        print(f"  {'':<36}{'Before':>9}{'After':>9}{'Change':>9}" + (f"{'Cells':>9}{'Cells':>9}" if counted else ""))
+        for name in names:
+            line = f"  {name:<36}{old.get(name, 0.0) * MW:9.3f}{new.get(name, 0.0) * MW:9.3f}" \
+                   f"{(new.get(name, 0.0) - old.get(name, 0.0)) * MW:+9.3f}"
+            if counted and (old_count.get(name) or new_count.get(name)):
+                line += f"{old_count.get(name, 0):9d}{new_count.get(name, 0):9d}"
+            print(line)
+        total_old = sum(old.get(name, 0.0) for name in names)
+        total_new = sum(new.get(name, 0.0) for name in names)
+        print(f"  {'Total':<36}{total_old * MW:9.3f}{total_new * MW:9.3f}{(total_new - total_old) * MW:+9.3f}\n")
+
+    rows("Against the earlier run, by unit (mW)", UNITS, before["units_w"], after["units_w"])
+    rows("Against the earlier run, by group (mW)", GROUPS, before["groups_w"], after["groups_w"],
+         before.get("group_cells", {}), after.get("group_cells", {}))
+
+    rows("Against the earlier run, clock cells with leakage (mW)", ROLES,
+         {name: item["total_w"] for name, item in before["clock_roles"].items()},
+         {name: item["total_w"] for name, item in after["clock_roles"].items()},
+         {name: item["count"] for name, item in before["clock_roles"].items()},
+         {name: item["count"] for name, item in after["clock_roles"].items()})
+    rows("Against the earlier run, clock tree by part (mW)", ["gated leaf nets", "clock gates", "clock buffers"],
+         clock_parts(before), clock_parts(after))
+
+    kinds = ["registers", "leaf gates", "bank gates", "clock buffers", "hold buffers",
+             "other buffers and inverters", "logic", "macros"]
+    rows("Against the earlier run, cells by kind with leakage (mW)", kinds,
+         {name: item["total_w"] for name, item in before["cells"].items()},
+         {name: item["total_w"] for name, item in after["cells"].items()},
+         {name: item["count"] for name, item in before["cells"].items()},
+         {name: item["count"] for name, item in after["cells"].items()})
+
+    print("Against the earlier run, gated register groups (mW)")
+    print(f"  {'Group':<14}{'Clock pins':>20}{'Data pins':>20}{'Leaf nets':>20}")
+    for name, new in after["gated"].items():
+        old = before["gated"].get(name)
+        if not old:
+            continue
+        pairs = [(old["clock_pin_w"], new["clock_pin_w"]),
+                 (old["internal_w"] - old["clock_pin_w"], new["internal_w"] - new["clock_pin_w"]),
+                 (old["leaf_net_w"], new["leaf_net_w"])]
+        print(f"  {name:<14}" + "".join(f"{first * MW:10.3f}{second * MW:10.3f}" for first, second in pairs))
     print()
 
 
@@ -357,6 +518,7 @@ def main():
     parser.add_argument("limits")
     parser.add_argument("liberty", nargs="+")
     parser.add_argument("--json")
+    parser.add_argument("--compare", metavar="BEFORE_JSON")
     args = parser.parse_args()
 
     power = read_instances(args.instances)
@@ -378,21 +540,23 @@ def main():
     members = {}
     entries = {}
     group_of = {}
+    kind_of = {}
     for name in netlist.cell:
-        for group, (pattern, key) in GATED.items():
-            match = pattern.match(name)
-            if match:
-                members[name] = key(match)
-                entries[name] = (group,) + ENTRY[group](match)
-                group_of[name] = group
+        found = gated_register(name)
+        if found:
+            group_of[name], members[name], entries[name], kind_of[name] = found
     hold, select = hold_logic(netlist, clock, entries)
     enable = set(hold) | set(select)
+
+    # Leaf gates and the logic that forms their enables
+    leaf_gates = sorted(name for name, cell in netlist.cell.items() if is_leaf_gate(name, cell))
+    gate_enables = enable_cone(netlist, clock, leaf_gates) - enable
 
     # ----------------------------------------------------------------------
     # Units
     # ----------------------------------------------------------------------
 
-    shares = logic_units(netlist, clock)
+    shares = logic_units(netlist, clock, gate_units(netlist))
     by_unit = collections.Counter()
     shared = 0.0
     for name, (cell, internal, switching, leakage, total) in power.items():
@@ -438,6 +602,9 @@ def main():
         elif name in enable:
             group["enable logic"] += internal + switching
             counts["enable logic"] += 1
+        elif name in gate_enables:
+            group["leaf gate enables"] += internal + switching
+            counts["leaf gate enables"] += 1
         elif is_buffer(cell):
             group["data wiring"] += internal + switching
             counts["data wiring"] += 1
@@ -445,8 +612,7 @@ def main():
             group["other logic"] += internal + switching
             counts["other logic"] += 1
     group["macros"] += macro_fixed
-    order = ["flop clock pins", "flop data pins", "register outputs", "clock tree", "enable logic",
-             "data wiring", "other logic", "leakage", "macros"]
+    order = [name for name in GROUPS if leaf_gates or name != "leaf gate enables"]
     table("Power by group (mW)", [(name, group[name], f"{counts[name]} cells" if counts[name] else "")
                                   for name in order], sum(group.values()))
     print(f"  table {table_total * MW:.3f} mW, macros' fixed power {macro_fixed * MW:.3f} mW, "
@@ -455,13 +621,18 @@ def main():
     # Clock cells by what they drive
     roles = collections.defaultdict(lambda: [0, 0.0, 0.0, 0.0])
     for name in clock:
-        loads = [netlist.cell.get(load, "PORT") for net in netlist.outputs(name) for load, _ in netlist.loads[net]]
-        if netlist.cell[name].startswith("ICG"):
+        loads = [(load, netlist.cell.get(load, "PORT")) for net in netlist.outputs(name)
+                 for load, _ in netlist.loads[net]]
+        if BANK_GATE.match(name):
             role = "bank clock gates"
-        elif any(is_macro(cell) for cell in loads):
+        elif netlist.cell[name].startswith("ICG"):
+            role = "leaf gates"
+        elif any(is_macro(cell) for _, cell in loads):
             role = "macro clock buffers"
-        elif loads and all(is_register(cell) for cell in loads):
+        elif loads and all(is_register(cell) for _, cell in loads):
             role = "leaf buffers"
+        elif loads and all(is_leaf_gate(load, cell) for load, cell in loads):
+            role = "buffers above leaf gates"
         else:
             role = "trunk, taps, tree and delay buffers"
         cell, internal, switching, leakage, total = power[name]
@@ -471,6 +642,36 @@ def main():
     print(f"  {'Cells':<38}{'Count':>6}{'Internal':>10}{'Switching':>11}{'Total':>9}")
     for role, (count, internal, switching, total) in sorted(roles.items(), key=lambda item: -item[1][3]):
         print(f"  {role:<38}{count:6d}{internal * MW:10.3f}{switching * MW:11.3f}{total * MW:9.3f}")
+    print()
+
+    # Cells by kind, with their whole power, leakage included
+    kinds = collections.defaultdict(lambda: [0, 0.0])
+    for name, cell in netlist.cell.items():
+        if name not in power:
+            continue
+        if is_macro(cell):
+            kind = "macros"
+        elif is_register(cell):
+            kind = "registers"
+        elif BANK_GATE.match(name):
+            kind = "bank gates"
+        elif cell.startswith("ICG"):
+            kind = "leaf gates"
+        elif name in clock:
+            kind = "clock buffers"
+        elif is_buffer(cell) and HOLD_BUFFER.match(name):
+            kind = "hold buffers"
+        elif is_buffer(cell):
+            kind = "other buffers and inverters"
+        else:
+            kind = "logic"
+        kinds[kind][0] += 1
+        kinds[kind][1] += power[name][4]
+    print("Cells by kind")
+    print(f"  {'Kind':<30}{'Count':>7}{'mW':>9}")
+    for kind in ["registers", "leaf gates", "bank gates", "clock buffers", "hold buffers",
+                 "other buffers and inverters", "logic", "macros"]:
+        print(f"  {kind:<30}{kinds[kind][0]:7d}{kinds[kind][1] * MW:9.3f}")
     print()
 
     # Clock-pin share of register internal power, and a check on the table
@@ -495,7 +696,61 @@ def main():
 
     # Existing bank gates, as the power run evaluates them
     gates_now = {name: {"internal_w": clock_pin[name][0], "clock_pin_w": clock_pin[name][1]}
-                 for name in clock_pin if netlist.cell.get(name, "").startswith("ICG")}
+                 for name in clock_pin if BANK_GATE.match(name)}
+
+    # ----------------------------------------------------------------------
+    # Leaf gate openings
+    # ----------------------------------------------------------------------
+
+    # A gate is open in the cycles in which its GCLK pin pulses, so its
+    # open fraction is the GCLK toggle rate over the CLK rate. The tree's
+    # copies of a gate share its enable and are keyed by their registers.
+    openings = collections.defaultdict(list)
+    for gate in leaf_gates:
+        sinks = [load for load, _ in netlist.loads[netlist.pins[gate]["GCLK"]]]
+        keys = {(kind_of[load],) + members[load] for load in sinks if load in members}
+        if len(keys) != 1 or any(load not in members for load in sinks):
+            sys.exit(f"leaf gate {gate} clocks registers of {len(keys)} enables or ungated registers")
+        clock_rate = rates.get(gate + ".CLK", 0.0)
+        if clock_rate == 0.0:
+            sys.exit(f"leaf gate {gate} has no clock activity")
+        openings[keys.pop()].append((gate, rates.get(gate + ".GCLK", 0.0) / clock_rate, len(sinks)))
+
+    opening_rows = {}
+    if openings:
+        spread = max(max(item[1] for item in gates) - min(item[1] for item in gates)
+                     for gates in openings.values())
+        print("Leaf gate openings (whole run)")
+        print(f"  {'Kind':<20}{'Enables':>8}{'Gates':>7}{'Regs':>7}{'Mean':>8}{'Weighted':>10}{'Min':>8}{'Max':>8}")
+        for kind in GATE_KINDS:
+            enables = {key: gates for key, gates in openings.items() if key[0] == kind}
+            if not enables:
+                continue
+            per_enable = [sum(item[1] for item in gates) / len(gates) for gates in enables.values()]
+            gates = [item for items in enables.values() for item in items]
+            registers = sum(item[2] for item in gates)
+            weighted = sum(item[1] * item[2] for item in gates) / registers
+            opening_rows[kind] = {"enables": len(enables), "gates": len(gates), "registers": registers,
+                                  "mean": sum(per_enable) / len(per_enable), "weighted": weighted,
+                                  "min": min(per_enable), "max": max(per_enable)}
+            row = opening_rows[kind]
+            print(f"  {kind:<20}{row['enables']:8d}{row['gates']:7d}{registers:7d}{row['mean']:8.4f}"
+                  f"{weighted:10.4f}{row['min']:8.4f}{row['max']:8.4f}")
+        print(f"  largest spread among the gates of one enable {spread:.6f}\n")
+
+        units = sorted({key[1] for key in openings})
+        columns = [(kind, unit) for kind in GATE_KINDS for unit in units
+                   if any(key[0] == kind and key[1] == unit for key in openings)]
+        depth = max(key[2] for key in openings) + 1
+        print("Open fraction by enable index")
+        print("  " + f"{'Index':>5}" + "".join(f"{label(kind, unit):>12}" for kind, unit in columns))
+        for index in range(depth):
+            cells = []
+            for kind, unit in columns:
+                gates = openings.get((kind, unit, index))
+                cells.append(f"{sum(item[1] for item in gates) / len(gates):12.4f}" if gates else f"{'':>12}")
+            print(f"  {index:5d}" + "".join(cells))
+        print()
 
     # ----------------------------------------------------------------------
     # Gated register groups
@@ -506,6 +761,8 @@ def main():
     figures = {}
     for group_name in GATED:
         flops = [name for name in members if group_of[name] == group_name]
+        if not flops:
+            continue
         gates = sorted({members[name] for name in flops})
         internal = sum(power[name][1] for name in flops)
         pins_part = sum(clock_pin[name][1] for name in flops)
@@ -530,6 +787,7 @@ def main():
         select_cells = [inst for inst, entry in select.items() if entry[0] == group_name]
         hold_power = sum(power[inst][1] + power[inst][2] for inst in hold_cells)
         select_power = sum(power[inst][1] + power[inst][2] for inst in select_cells)
+        own_gates = sorted(driver for driver in drivers if driver in leaf_gates)
         figures[group_name] = {
             "registers": len(flops),
             "enables": len(gates),
@@ -539,6 +797,8 @@ def main():
             "leaf_net_w": leaf,
             "leaf_cap_f": leaf_cap,
             "leaf_drivers": len(drivers),
+            "leaf_gates": len(own_gates),
+            "leaf_gate_internal_w": sum(power[gate][1] for gate in own_gates),
             "hold_cells": len(hold_cells),
             "hold_w": hold_power,
             "select_cells": len(select_cells),
@@ -558,19 +818,37 @@ def main():
               f"{item['select_w'] * MW:8.3f} ({item['select_cells']:4d})")
     print()
 
+    if leaf_gates:
+        print("Leaf gates of each group (mW)")
+        print(f"  {'Group':<14}{'Gates':>6}{'Internal':>10}{'Leaf nets':>10}")
+        for group_name, item in figures.items():
+            print(f"  {group_name:<14}{item['leaf_gates']:6d}{item['leaf_gate_internal_w'] * MW:10.3f}"
+                  f"{item['leaf_net_w'] * MW:10.3f}")
+        enable_nets = {netlist.pins[gate]["ENA"] for gate in leaf_gates}
+        enable_drive = sum(power[netlist.driver[net][0]][2] for net in enable_nets if net in netlist.driver)
+        print(f"  {len(enable_nets)} enable nets, whose drivers switch {enable_drive * MW:.3f} mW\n")
+
+    summary = {
+        "table_w": table_total,
+        "macro_fixed_w": macro_fixed,
+        "units_w": dict(by_unit),
+        "groups_w": dict(group),
+        "group_cells": dict(counts),
+        "register_internal_w": internal_all,
+        "register_clock_pin_w": pin_all,
+        "bank_gates": gates_now,
+        "gated": figures,
+        "clock_roles": {role: dict(zip(("count", "internal_w", "switching_w", "total_w"), values))
+                        for role, values in roles.items()},
+        "cells": {kind: {"count": count, "total_w": total} for kind, (count, total) in kinds.items()},
+        "openings": opening_rows,
+    }
     if args.json:
-        summary = {
-            "table_w": table_total,
-            "macro_fixed_w": macro_fixed,
-            "units_w": dict(by_unit),
-            "groups_w": dict(group),
-            "register_internal_w": internal_all,
-            "register_clock_pin_w": pin_all,
-            "bank_gates": gates_now,
-            "gated": figures,
-        }
         with open(args.json, "w") as handle:
             json.dump(summary, handle, indent=1)
+    if args.compare:
+        with open(args.compare) as handle:
+            compare(json.load(handle), summary)
 
 
 if __name__ == "__main__":
