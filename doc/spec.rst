@@ -60,8 +60,9 @@ units are listed below.
    * - ``viq_scalar_table``
      - Writeback pin registers and their copy from the previous cycle, DEPTH
        slots of state, kind, tag (8), value (64) and branch mask (6), four
-       tag comparators a slot, the free vector and one read multiplexer a
-       bank.
+       tag comparators a slot, the registered capture of each slot, the
+       free vector, one read multiplexer a bank and three clock gates a
+       slot.
    * - ``viq_cancel``
      - Reset pin register and internal reset, registered replay, kill,
        resolve and flush, sent to every slot, entry, issue stage and
@@ -70,11 +71,13 @@ units are listed below.
      - DEPTH entries of source tags and ready bits, scalar-held bit, slot
        index, branch mask and commit-queue index, wakeup from the three
        completion buses, age matrix, select, the grant, read and issue
-       stages, two payload macros and the bank's clock gate.
+       stages, two payload macros, the bank's clock gate and one clock gate
+       an entry.
    * - ``viq_commit_queue``
      - 128 entries with valid, done, exception and kind flags in flops,
        entry words in two macros (even and odd index), in-order retire of up
-       to two entries a cycle, and the stop after an exception.
+       to two entries a cycle, the stop after an exception and one clock
+       gate for the flags of eight entries.
    * - ``viq_payload_ram``
      - Wrapper of one 32x46 register-file macro.
    * - ``viq_cq_ram``
@@ -140,13 +143,13 @@ the edge at which each step of the four main paths takes effect.
        both payload macros written
      - sources set ready, oldest ready entry granted, busy bit cleared,
        done flag set
-     - slot captures the value, entry marked scalar-held
+     - slot and entry marked scalar-held, capture registered
      - every slot, entry, issue stage and commit-queue entry under the
        mask removed
    * - end of x + 2
      - earliest grant
      - payload read address latched, scalar value read, entry freed
-     - oldest ready entry granted
+     - slot value written, oldest ready entry granted
      -
    * - end of x + 3
      - payload read address latched
@@ -214,9 +217,17 @@ cycle c + 4. Section 8.5 budgets this loop.
 -------------------------
 
 A writeback on link cycle w is compared with every slot in cycle w + 1. A
-waiting slot with that tag captures the value at the end of w + 1, and its
-bank entry can be granted at the end of w + 2. The tag thus reaches an issue
-register four edges after its pin register, against the limit of six. A
+waiting slot with that tag is marked held at the end of w + 1, and its bank
+entry can be granted at the end of w + 2. The tag thus reaches an issue
+register four edges after its pin register, against the limit of six.
+
+The capture itself is registered at the end of w + 1, with the number of
+the matching port, and the value is written at the end of w + 2 from the
+previous cycle's writeback registers, which then hold it. The slot's value
+gate is thus enabled by a register and not by the late tag compare. The
+value is first read in cycle w + 3, by the read stage of a grant made at
+the end of w + 2. A slot killed in cycle w + 1 registers no capture, and an
+allocation of the slot at the end of w + 2 wins over the write. A
 replay registered at the end of w + 1 masks the grant at the end of w + 2
 for every entry whose slot captured the tag and returns those slots to
 waiting. A replay registered together with its writeback wins over the
@@ -297,9 +308,9 @@ vector units must be reset with the block. Pearlwort-VIQ interface, section
 6.1 Clock gating
 ----------------
 
-Each bank has one clock gate. It clocks the bank's entries, its age matrix
-and its two payload macros, and it is enabled when any of the following
-holds in the cycle:
+Each bank has one clock gate. It clocks the bank's valid, held, granted and
+ready bits, its age matrix, its free count and its two payload macros,
+and it is enabled when any of the following holds in the cycle:
 
 * the bank holds a valid entry
 * the bank takes an allocation
@@ -309,8 +320,30 @@ holds in the cycle:
 ``scan_en`` drives the gate's test enable, so every gated clock runs in
 shift. The grant, read and issue stages stay on the free-running clock, so
 that a micro-op granted as its bank empties still reaches its issue port and
-its valid falls in the next cycle. The scalar operand table, dispatch and the
-commit queue are on the free-running clock.
+its valid falls in the next cycle.
+
+The fields that are written only at allocation and at most once more have
+fine clock gates of their own, listed below. Each gate is open in the
+cycles that write its registers and during reset, and a resolve that
+clears one of the registers' mask bits opens it too. A kill, flush or
+configuration write changes none of these registers.
+
+============================  =====  =========  ==============================================
+Registers                     Gates  Registers  Enable
+============================  =====  =========  ==============================================
+Slot value, bits 31:0, 63:32  2 x    32 each    allocation of the slot or registered capture
+Slot kind, tag and mask       1 x    15         allocation of the slot or resolve of its mask
+Bank entry fields             1 x    39         allocation of the entry or resolve of its mask
+Commit-queue flags            1 x    24         allocation or completion of one of 8 entries
+============================  =====  =========  ==============================================
+
+There are 24 slots, 4 x 24 entries and 16 groups of flags, so 184 gates
+clock 6,024 registers. The fine gates hang on the free-running clock,
+never below a bank gate, so that no register sees two gates. ``scan_en``
+drives every test enable. The layout may split a gate into several copies
+on the same enable, one for each cluster of its registers (section 11).
+Dispatch, the pin registers, the slot state, the commit queue's pointers,
+branch table and word registers are on the free-running clock.
 
 7. Scan
 =======
@@ -519,7 +552,9 @@ than at 16 (section 8.2), which adds about 14 to 27 ps to the trunk and tap
 level and uses most of that margin. SLVT clock buffers are kept in reserve
 for that reason. The 80 ps skew is split as 30 ps
 between taps, 40 ps within a tap's leaf tree and 10 ps between a gate and the
-buffer level it replaces. Registers on port paths must also lie within 55 ps
+buffer level it replaces. A fine gate of section 6.1 stands in place of
+the last leaf level, so it adds no level, and the leaf gates' own taps
+are balanced against the other branches like any tap. Registers on port paths must also lie within 55 ps
 (5% of the period) of the mean clock arrival at every corner, and clock-pin
 slew within 60 ps at the typical corner. The project's insertion and skew
 script gives the figures after the tree, and sign-off checks the port
@@ -558,6 +593,31 @@ split follows the solve, with room left on every layer. The ten macros
 draw 13.6 mW at full rate. The power of the logic on the workload's
 activity comes from the power sign-off run, and the drop from the IR
 sign-off run.
+
+8.9 Power at the workload
+-------------------------
+
+The register files take a fixed 13.6 mW (section 2.1), so the cells set
+the power. In release 1.0 they drew 31.2 mW on the workload at TT, 11.3
+mW of it in register clock pins, most of them on registers that hold.
+The fine gates of section 6.1 cut that share. Their saving was derived
+from 1.0's power table and the workload's enable counts before the RTL
+changed, and is listed below with the result.
+
+==================================  ========  ========  =======================
+Item                                1.0       1.1       Run
+==================================  ========  ========  =======================
+Expected total, 184 gates                     37.5      ``power_baseline.rst``
+First tree, placement parasitics    44.9      39.1      ``gating.rst``
+Sign-off, total                     44.76     38.98     ``power_gating.rst``
+Register clock pins                 11.29     5.23      ``power_gating.rst``
+Clock tree, gates included          5.87      5.78      ``power_gating.rst``
+==================================  ========  ========  =======================
+
+A slot's value gate is open in 16.7% of cycles, a bank entry's in 2.2%
+and a group of commit-queue flags in 15.5%. The sign-off figure is
+1.5 mW above the estimate, because the 880 leaf gates need a level of
+clock buffers of their own. The goal of release 1.1 is 40.0 mW.
 
 9. Floorplan
 ============
@@ -648,6 +708,19 @@ and free branches have the same depth. The payload macros
 hang on their bank's gated tree, and the commit-queue macros on the
 northwest tap. Section 8.7 gives the budget.
 
+A fine gate of section 6.1 is the last level of its leaf. It stands in
+place of a leaf buffer, at the centre of its registers, and drives them
+with no buffer below it. A slot's or entry's registers lie beside the
+logic that reads them, so one gate's registers spread over up to 60 um,
+more than one cell can drive. The tree script therefore halves each
+gate's registers along the longer side until every part holds at most 16
+registers within 25 um, and gives each further part a copy of the gate on
+the same enable and test enable. The 184 gates of the RTL become 880 such
+leaf gates (ICGx5), with about eight registers each. The leaf gates of
+each of the six regions hang on a tap of their own, whose tree the tree
+builder ends at the gates' clock pins, and the branch balance treats it
+as one more branch.
+
 12. Model checks
 ================
 
@@ -669,6 +742,21 @@ Pipeline model, ten cycles         20,929,750  57 s   no error
 Retire under an open branch        8,181,034   21 s   killed micro-op retired
 Vector unit completes killed       20,549,505  52 s   micro-op retired before completion
 Branch bit reused in one cycle     3,472,750   8 s    removed micro-op issued
+=================================  ==========  =====  ==================================
+
+For release 1.1 the pipeline model writes a captured value one edge
+after the match, as section 3.3 gives it, with the value unknown until
+then. ``make model`` on that model gave the figures below, so no read of
+a captured value comes before its write.
+
+=================================  ==========  =====  ==================================
+Run                                States      Time   Verdict
+=================================  ==========  =====  ==================================
+Message model                      19,895,970  82 s   no error
+Pipeline model, ten cycles         18,772,673  72 s   no error
+Retire under an open branch        6,904,874   16 s   killed micro-op retired
+Vector unit completes killed       15,782,801  38 s   micro-op retired before completion
+Branch bit reused in one cycle     3,576,438   9 s    removed micro-op issued
 =================================  ==========  =====  ==================================
 
 The three failing readings led to rules of Pearlwort-VIQ interface: an
