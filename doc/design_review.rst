@@ -380,8 +380,9 @@ the runs that cover them are listed below.
        chip's 64 instances are placed.
      - medium
      - The core shrinks only if the placed utilization falls more than a
-       point below 54%. It placed at 53.5% on release 1.0's core, so the
-       outline is kept, and the 1.1 LEF equals the 1.0 LEF apart from its
+       point below 54%. It placed at 53.0% on release 1.0's core by the
+       floorplan check, one point below and not more, so the outline is
+       kept, and the 1.1 LEF equals the 1.0 LEF apart from its
        header.
      - Floorplan report, utilization script and floorplan check, and the
        LEF comparison in Pearlwort-VIQ integration notes.

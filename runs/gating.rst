@@ -15,8 +15,9 @@ The tree script had to learn where to put them, and each attempt was
 judged at the first tree, before routing, by the own clock report at the
 slow and fast corners and by hold at the fast corner after the tree
 stage's repair. The placement is that of the gated netlist on release
-1.0's core, at 53.5% placed utilization. Four trees were built, listed
-below with release 1.0's first tree.
+1.0's core, at 53.0% placed utilization by the floorplan check (53.5% by
+the placer's own count). Four trees were built, listed below with
+release 1.0's first tree.
 
 =====  ====================================================================
 Run    Tree
