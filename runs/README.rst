@@ -177,3 +177,40 @@ register files, in um2. A dash marks a figure that the run does not give.
      - -
      - -
      - ``power_gating.rst``
+   * - Coverage and mutants on each gating landing (mut_scalar, mut_bank,
+       mut_cq)
+     - bench
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``bench.rst``
+   * - Fine gates in the tree, cts1 to cts4
+     - CTS
+     - +42.8 (flow, cts4)
+     - 0
+     - +6.1 (flow, cts4)
+     - -
+     - -
+     - -
+     - ``gating.rst``
+   * - Gated layout to GDS, hold pad 9 ps
+     - GDS
+     - +47.0 (flow)
+     - 0
+     - +9.0 (flow)
+     - 26 tracks
+     - 0
+     - 10,374 (all cells)
+     - ``release_1_1.rst``
+   * - Full sign-off run rec2 of release 1.1
+     - sign-off
+     - +56.1
+     - 0
+     - +8.2
+     - -
+     - 0
+     - 10,374 (all cells)
+     - ``signoff.rst``, ``release_1_1.rst``

@@ -239,3 +239,29 @@ figures of ``clean`` equal those of ``rec1`` (section 5), so the build
 repeats at its pinned thread count (four layout threads, set in
 ``flow/settings.tcl``; synthesis gave the same netlist at four and eight
 threads). The rebuilt views equal the committed ones.
+
+7. Release 1.1, run rec2
+========================
+
+Release 1.1 adds the fine clock gates (``release_1_1.rst``). A partial
+run ``q1`` (power, clocks, slack, electrical and goals) on the gated
+layout passed first and gave 38.98 mW. The LEF and Liberty views were
+then rebuilt and committed, the power goal of 40.0 mW added to
+``signoff/viq.toml``, and ``signoff run signoff/viq.toml --record`` run on
+the layout of commit 2bc310f (``rec2``). Its closing lines were these.
+
+.. code-block:: text
+
+   PASS  power        3 of 3 items passed, 1507 s
+   PASS  ir           2 of 2 items passed, 1691 s
+   PASS  clocks       10 of 10 items passed, 2859 s
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   figures: ... power_mw=38.98 ... setup_slack_ns=0.056144 hold_slack_ns=0.008208
+   SIGNOFF PASS viq: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+The figures against release 1.0's are in ``release_1_1.rst``. The
+project's scripts on the same layout passed: scan shift through the 16
+chains (7 of 654 flops and 9 of 653), the four-state reset run,
+utilization (53.0% placed, 56.7% routed, at most 57%) and SLVT share
+(9.0%).
