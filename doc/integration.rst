@@ -154,7 +154,7 @@ southwest corner. A trunk runs from there to the core centre and feeds
 six taps (Pearlwort-VIQ specification, section 11). The pin loads the
 chip's tree with 2.43 fF at the slow corner (``views/viq_slow.lib``).
 
-The arrival at the block's 10,403 register and macro clock pins is given
+The arrival at the block's 10,475 register and macro clock pins is given
 below in ps, taken midway between the early and late edge. It comes from
 the flow's timing step on the final layout with extracted parasitics
 (``build/pnr/reports/clock_*.rpt``), and the project's clock report of
@@ -163,9 +163,9 @@ the same ``make signoff`` gives the same figures.
 =======  ======  ===============  ======  ==============  =====
 Corner   Mean    Range            Skew    Port registers  Slew
 =======  ======  ===============  ======  ==============  =====
-slow     281.5   269.5 to 295.7   26.1    13.2            36.3
-typical  216.4   206.7 to 228.1   21.4    11.8            28.2
-fast     179.1   170.7 to 189.8   19.0    10.7            24.7
+slow     287.7   271.5 to 314.6   43.1    11.3            56.4
+typical  220.5   205.6 to 241.3   35.7    9.2             39.3
+fast     182.2   168.1 to 199.1   31.0    9.3             30.7
 Limit            350 (latest)     80      55              60
 =======  ======  ===============  ======  ==============  =====
 
@@ -173,7 +173,7 @@ The port-register column gives the largest distance of the 1,589 port
 registers from the mean, and the slew is the worst at any clock pin. The
 port budgets of section 6 count from the mean. For them to hold, the
 chip's tree must deliver the edge to ``clk`` earlier than to the chip's
-registers by the mean of the corner (281.5 ps at slow), so that the
+registers by the mean of the corner (287.7 ps at slow), so that the
 block's port registers and the chip's take the edge together.
 
 6. Port budgets and timing models
@@ -276,20 +276,20 @@ macros are outside the chains (Pearlwort-VIQ specification, section 7).
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. Shift uses pin
 ``clk`` as ``scan_clk`` at 100 MHz in mode shift
 (``constraints/viq_shift.sdc``), with ``scan_en`` high. ``scan_en``
-drives the test enable of every bank clock gate, so every gated clock
-runs in shift. Capture runs in functional mode at the core clock. The
+drives the test enable of every clock gate, the bank gates and the 880
+leaf gates, so every gated clock runs in shift. Capture runs in functional mode at the core clock. The
 chain lengths of the final layout (build/pnr/scan_chains.rpt) are listed
 below.
 
 ==========  ===========  ===========
 Chains      Flops each   Flops
 ==========  ===========  ===========
-0 to 14     649          9,735
-15          648          648
-All 16                   10,383
+0 to 6      654          4,578
+7 to 15     653          5,877
+All 16                   10,455
 ==========  ===========  ===========
 
-One load takes 649 shift cycles, 6.49 us at 100 MHz.
+One load takes 654 shift cycles, 6.54 us at 100 MHz.
 
 Sign-off holds ``scan_en`` by case analysis, low in func and high in
 shift, and times no path from the pin. ``scan_en`` must therefore be
@@ -305,21 +305,21 @@ layout but not checked by sign-off.
 
 The power of the workload run (``test=workload``, functional mode,
 typical corner, 3,473.9 ns of activity) is listed below, from the
-sign-off run ``clean`` of ``make signoff`` on a clean checkout
-(``build/signoff/viq/report.json``).
+sign-off run ``rec2`` of release 1.1 (``runs/signoff.csv``), with release
+1.0's run ``clean`` beside it.
 
-=====================================  ========
-Figure                                 mW
-=====================================  ========
-Total (``power_mw``)                   44.76
-Clock network (``clock_power_mw``)     5.87
-Sequential (``sequential_power_mw``)   13.49
-Combinational                          11.71
-Macros (``macro_power_mw``), estimate  13.69
-Internal                               18.76
-Switching                              12.31
-Leakage (``leakage_power_mw``)         0.10
-=====================================  ========
+=====================================  ========  ========
+Figure                                 1.1 (mW)  1.0 (mW)
+=====================================  ========  ========
+Total (``power_mw``)                   38.98     44.76
+Clock network (``clock_power_mw``)     5.79      5.87
+Sequential (``sequential_power_mw``)   7.82      13.49
+Combinational                          11.68     11.71
+Macros (``macro_power_mw``), estimate  13.69     13.69
+Internal                               13.29     18.76
+Switching                              11.95     12.31
+Leakage (``leakage_power_mw``)         0.14      0.10
+=====================================  ========  ========
 
 Clock, sequential, combinational and macro power add up to the total.
 The macro row holds the 13.6 mW that sign-off adds for the ten register
@@ -343,18 +343,18 @@ the bumps and the cells inside the block. The drop of the package, the
 bumps and the chip's grid is not part of it and must be budgeted by the
 chip on top of it.
 
-The block's drop is listed below, from the same run (``ir_drop_pct`` and
-``ir_drop_mv`` of the worst rail, and the drop maps' summary for each
-rail). The column at 1.25 times is scaled, since static drop is linear in
+The block's drop is listed below, from the same run ``rec2``
+(``ir_drop_pct`` and ``ir_drop_mv`` of the worst rail, and the drop maps'
+summary for each rail). The column at 1.25 times is scaled, since static drop is linear in
 current.
 
 =====  =======  =====  ===========  =======  ==============================
 Rail   Worst    Worst  At 1.25      Mean     Worst place (um)
        (mV)     (%)    times (%)    (mV)
 =====  =======  =====  ===========  =======  ==============================
-VDD    8.91     1.27   1.59         4.81     bank 0 payload macro at
+VDD    7.97     1.14   1.42         4.13     bank 0 payload macro at
                                              (96.19, 13.97)
-VSS    8.64     1.23   1.54         4.19     odd commit-queue macro at
+VSS    7.93     1.13   1.42         3.56     odd commit-queue macro at
                                              (9.94, 164.06)
 Limit  16.8     2.4    3.0
 =====  =======  =====  ===========  =======  ==============================
@@ -395,3 +395,32 @@ sign-off run with its verdict. The drop files and the activity are left
 out, as the manifest then states, when the sign-off run read another
 layout than the hand-off. For the commit and sign-off run of a delivery,
 see the manifest.
+
+12. Changes from release 1.0
+============================
+
+Release 1.1 adds fine clock gates to cut the workload power (Pearlwort-VIQ
+specification, sections 6.1 and 8.9). What the chip sees of the change is
+listed below. Functions, ports, latencies and throughput are unchanged.
+
+=====================  ==================================================
+Item                   Change from release 1.0 (commit 038b470)
+=====================  ==================================================
+Outline, pins, bumps   None. The 1.1 LEF equals the 1.0 LEF line for line
+                       apart from the layout commit in its header, so
+                       the die, the 1,597 pin shapes, the blockages and
+                       the bump feed points stay where they were.
+Power at the workload  38.98 mW against 44.76 mW at TT (section 9).
+Activity               The SAIF of the hand-off is that of the gated
+                       netlist: 880 leaf clock gates with their enables,
+                       and gated clock nets that switch only when open.
+Clock                  Insertion 314.6 ps at SS against 295.7 ps, skew
+                       43.1 ps against 26.1 ps, still within 350 and 80
+                       (section 5).
+Timing models          New arcs from the gated layout in
+                       ``views/viq_*.lib``. The port budgets are
+                       unchanged.
+IR drop                VDD 7.97 mV (1.14%) against 8.91 mV, VSS 7.93 mV
+                       (1.13%) against 8.64 mV, at the same places
+                       (section 10).
+=====================  ==================================================
