@@ -38,7 +38,8 @@ Port               Dir  Bits   Description
 =================  ===  =====  ===================================================
 ``clk``            in   1      Core clock, rising edge
 ``rst_n``          in   1      Synchronous reset, active low
-``scan_en``        in   1      Scan shift enable, low in functional mode
+``scan_en``        in   1      Scan shift enable, low in functional mode. High
+                               opens every clock gate.
 ``scan_in``        in   16     Scan chain inputs
 ``scan_out``       out  16     Scan chain outputs (see below)
 =================  ===  =====  ===================================================
@@ -378,6 +379,8 @@ the cycle after E1 are taken. ``disp_ready`` falls at the first edge of the inte
 reset, one edge after the first low sample of ``rst_n``, and stays low
 in the cycle after E1, so the first transfer can come in the cycle after
 edge E1 + 1. The scalar core is reset with the block and sends nothing
-while ``rst_n`` is low. Every bank's clock gate is enabled during reset. The vector
+while ``rst_n`` is low. Every clock gate, the bank gates and the fine
+gates of the slots, entries and commit-queue flags, is enabled during
+reset. The vector
 units must be reset with the block, since a completion for a micro-op
 from before the reset would be taken for a new one.
