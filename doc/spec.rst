@@ -413,6 +413,12 @@ The last row is the first synthesis run at DEPTH 24 (the record of the
 first synthesis in ``runs/``), from which the floorplan is sized at run time
 with the taps that the floorplan actually places (3,479 cells, 101 um2).
 
+Release 1.1 keeps release 1.0's core of 117.072 x 177.120 um
+(``core_outline`` in ``flow/settings.tcl``). Its gated netlist of
+8,283 um2 would size a core of 116.640 x 174.960 um, but placed on the
+kept core it fills 53.0%, one point below the target and not more, so the
+die, pins and bumps stay where the chip has them.
+
 8.3 Pins
 --------
 
