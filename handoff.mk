@@ -65,18 +65,13 @@ $(HANDOFF_DIR)/netlist/viq.v: $(HANDOFF_DB) scripts/handoff_netlist.tcl
 	$(call handoff_run,scripts/handoff_netlist.tcl,$(HANDOFF_WORK)/netlist.log,HANDOFF_OUT=$@)
 	@tail -n 1 $(HANDOFF_WORK)/netlist.log
 
-# The timing stage writes each corner's SPEF of the final layout. One that
-# is missing or older than the layout is extracted here instead.
-$(HANDOFF_DIR)/spef/viq.%.spef: $(HANDOFF_DB) scripts/handoff_spef.tcl
+# The timing stage writes each corner's SPEF of the final layout, in a
+# session with that corner's views loaded, and is rerun when the layout
+# changes. An extraction without the corner's views gave the same SPEF at
+# every corner, and models that sign-off's rebuilt check refused.
+$(HANDOFF_DIR)/spef/viq.%.spef: $(HANDOFF_LAYOUT)/reports/timing_%.rpt
 	@mkdir -p $(@D)
-	@flow_spef=$(HANDOFF_LAYOUT)/reports/viq.$*.spef; \
-	if [ -f $$flow_spef ] && [ $$flow_spef -nt $(HANDOFF_DB) ]; then \
-	    echo "cp $$flow_spef $@"; cp $$flow_spef $@; \
-	else \
-	    echo "extract $@"; \
-	    $(HANDOFF_ENV) HANDOFF_OUT=$@ $(PNR_RUN) scripts/handoff_spef.tcl > $(HANDOFF_WORK)/spef_$*.log 2>&1 \
-	        || { tail -n 20 $(HANDOFF_WORK)/spef_$*.log; exit 1; }; \
-	fi
+	cp $(HANDOFF_LAYOUT)/reports/viq.$*.spef $@
 
 # --------------------------------------------------------------------------
 # LEF abstract and Liberty models
