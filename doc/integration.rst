@@ -418,9 +418,35 @@ Clock                  Insertion 314.6 ps at SS against 295.7 ps, skew
                        43.1 ps against 26.1 ps, still within 350 and 80
                        (section 5).
 Timing models          New arcs from the gated layout in
-                       ``views/viq_*.lib``. The port budgets are
-                       unchanged.
+                       ``views/viq_*.lib``, listed below. The port
+                       budgets are unchanged.
 IR drop                VDD 7.97 mV (1.14%) against 8.91 mV, VSS 7.93 mV
                        (1.13%) against 8.64 mV, at the same places
                        (section 10).
 =====================  ==================================================
+
+The figures of the models are the block's own timing at each port, with
+the port register's clock arrival in them. The clock tree was rebuilt
+around the leaf gates, so a port's figure moved by up to 150 ps at SS in
+either direction, while the worst figure of each kind stayed or improved.
+The worst figures of the two releases, from the view checks of the two
+clean builds (``block_CORNER.tsv``), are listed below in ps.
+
+======  ===================  =========  =========  ==========================
+Corner  Figure               1.0        1.1        Change of a port, range
+======  ===================  =========  =========  ==========================
+SS      Setup, input         1.5        1.5        -136.0 to +124.0
+SS      Hold, input          255.6      259.8      -106.1 to +109.1
+SS      Clock to output      626.2      590.7      -150.1 to +147.0
+TT      Setup, input         -21.2      -15.5      -76.9 to +82.1
+TT      Hold, input          200.0      200.6      -72.2 to +65.4
+TT      Clock to output      452.1      426.6      -99.6 to +91.6
+FF      Setup, input         -28.3      -25.4      -45.6 to +54.1
+FF      Hold, input          168.3      168.4      -47.6 to +37.9
+FF      Clock to output      351.8      331.5      -72.4 to +60.0
+======  ===================  =========  =========  ==========================
+
+A chip that was timed with the 1.0 models must be timed again with the
+1.1 models, since single ports moved, even though no worst figure grew by
+more than 4.2 ps.
+
