@@ -214,3 +214,21 @@ register files, in um2. A dash marks a figure that the run does not give.
      - 0
      - 10,374 (all cells)
      - ``signoff.rst``, ``release_1_1.rst``
+   * - Clean ``make signoff`` of 7904593, run clean11 (failed: rebuilt)
+     - sign-off
+     - +56.1
+     - 0
+     - +8.2
+     - 26 tracks
+     - 0
+     - 10,374 (all cells)
+     - ``signoff.rst``
+   * - Clean ``make signoff`` of a49c29d, run clean12 (release 1.1)
+     - sign-off
+     - +56.1
+     - 0
+     - +8.2
+     - 26 tracks
+     - 0
+     - 10,374 (all cells)
+     - ``signoff.rst``, ``release_1_1.rst``

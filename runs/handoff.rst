@@ -73,3 +73,29 @@ the block and the shift mode, and carry no clock uncertainty. The
 register files have no layout in the kit, so the GDS holds them as
 empty cells. The drop tables of the first grid are kept over 2 um bins,
 not per pin.
+
+4. Release 1.1
+==============
+
+The hand-off of release 1.1 was built by ``make signoff`` in run
+``clean12`` (``signoff.rst``, section 9) from the gated layout. Its view
+checks gave the lines below.
+
+.. code-block:: text
+
+   VIEW CHECK PASS: viq.lef: 1597 signal pins equal final.def's in direction, layer and box, and the outline is the die (121.392 x 181.44 um)
+   VIEW CHECK PASS: 3 models match the 1597 ports of final.v
+   VIEW CHECK PASS: viq_slow.lib: 3190 figures within 2.0 ps or 1.0% of the block's timing, 0 of them as bounds
+   VIEW CHECK PASS: viq_typical.lib: 3190 figures within 2.0 ps or 1.0% of the block's timing, 0 of them as bounds
+   VIEW CHECK PASS: viq_fast.lib: 3190 figures within 2.0 ps or 1.0% of the block's timing, 0 of them as bounds
+   VIEW CHECK PASS: viq_func.sdc gives the original's 3192 port delays and every other constraint
+   VIEW CHECK PASS: viq_shift.sdc gives the original's 3192 port delays and every other constraint
+
+The LEF equals release 1.0's apart from the layout commit in its header.
+A first set of 1.1 models was built in a working build whose ECO stage
+had rerun after its timing stage, from one SPEF that the hand-off had
+extracted without any corner's views, and the clean run of 7904593
+refused it (``signoff.rst``, section 8). The hand-off now copies each
+corner's SPEF from the timing stage, which reruns with the layout. The
+SAIF of the gated netlist was not read back into a power run by hand as
+it was for release 1.0.

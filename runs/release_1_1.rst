@@ -14,8 +14,9 @@ Release 1.1 adds the fine clock gates of the specification, section 6.1,
 and its figures come from run ``rec2``, the full sign-off with
 ``--record`` on the gated layout (commit 2bc310f, ``runs/signoff.csv``),
 and from the project's clock report and utilization script on the same
-layout. The clean ``make signoff`` of section 6 of the sign-off record
-rebuilt that layout and gave the same figures.
+layout. The clean ``make signoff`` of commit a49c29d (run ``clean12``,
+section 9 of the sign-off record) rebuilt that layout byte for byte and
+gave the same figures.
 
 2. Figures
 ==========

@@ -265,3 +265,64 @@ project's scripts on the same layout passed: scan shift through the 16
 chains (7 of 654 flops and 9 of 653), the four-state reset run,
 utilization (53.0% placed, 56.7% routed, at most 57%) and SLVT share
 (9.0%).
+
+8. Clean make signoff of 7904593, run clean11 (failed)
+======================================================
+
+``make signoff`` was run from a fresh clone of commit 7904593 with
+``build/`` a link to an empty folder. The synthesized netlist, every
+stage's DEF and the final database equalled those of the working build
+byte for byte, and every project script passed, but the sign-off run
+failed one check.
+
+.. code-block:: text
+
+   FAIL  rebuilt: views/viq_slow.lib: 1 entries differ from build/handoff/lib/viq_slow.lib: (its groups)
+   SIGNOFF FAIL viq (not signed off): 29 passed; failed: rebuilt; not applicable: frozen, antenna, levels, faults
+   HANDOFF CHECKS PASS
+   SIGN-OFF FAIL:signoff
+   make signoff exit 2, wall 4,251 s
+
+The committed models had their table indices 0.2 to 0.3 ps away from the
+clean build's (``319.647`` against ``319.321``) at every corner. In the
+working build the ECO stage had rerun after a comment change, so the
+layout was newer than the timing stage's SPEF, and the hand-off then
+extracted a SPEF of its own without any corner's views, the same file
+for all three corners. The models built on it were committed, and run
+``rec2`` compared them with themselves. Commit a49c29d makes the
+hand-off SPEF depend on the timing stage of its corner and removes the
+fallback extraction. The views rebuilt from the timing stage's SPEF
+equal the clean build's, and were committed.
+
+9. Clean make signoff of a49c29d, run clean12
+=============================================
+
+``make signoff`` was then run from a fresh clone of commit a49c29d, with
+``build/`` a link to an empty folder, at the default thread count. It
+rebuilt the same layout byte for byte, built the views from the timing
+stage's SPEF, and ran the full sign-off without ``--record``
+(``build/signoff/viq``, called ``clean12``), every project script, the
+hand-off and the tests of the own checks. It exited 0 after 4,222 s; the
+sign-off run itself took 2,568 s. Its closing lines were these.
+
+.. code-block:: text
+
+   SIGNOFF PASS viq: 30 passed; not applicable: frozen, antenna, levels, faults
+   FLOORPLAN CHECK PASS
+   SOURCES CHECK PASS
+   SCAN CHECK PASS
+   XPROP PASS
+   CLOCK REPORT PASS (slow)
+   CLOCK REPORT PASS (typical)
+   CLOCK REPORT PASS (fast)
+   VT SHARE PASS: SLVT 9.0% of 71465 cells, limit 25%
+   UTILIZATION PASS: routed 56.7%, target 54%, at most 57%
+   HANDOFF CHECKS PASS
+   the view checks rejected all four faulty views
+   SIGN-OFF SCRIPTS PASS
+   make signoff exit 0, wall 4222 s
+
+Its figures equal those of ``rec2`` (power 38.98 mW, setup +56.1 ps,
+hold +8.2 ps, drop 7.97 mV), so the record check passed against
+``runs/signoff.csv``, and the rebuilt check passed on the committed
+views.
