@@ -326,3 +326,10 @@ Its figures equal those of ``rec2`` (power 38.98 mW, setup +56.1 ps,
 hold +8.2 ps, drop 7.97 mV), so the record check passed against
 ``runs/signoff.csv``, and the rebuilt check passed on the committed
 views.
+
+``signoff run signoff/viq.toml --release`` was then run on the same build
+(``build/signoff/release``). It gave SIGNOFF PASS with 30 passed and
+``release`` true in its report, with nothing open or pending. The main
+bench alone reached 100% of lines (644) and branches (159) and caught 26
+of 30 and 17 of 20 mutants, with the seven survivors of ``bench.rst``,
+section 5.
