@@ -262,8 +262,8 @@ Outputs other than              Cleared (low) at every edge from one edge
 
 Every edge up to and including E1 also clears the bank entries, slots,
 commit queue, busy table and pin registers, and sets CTRL to 0xF, so
-issue is enabled from every bank. Every bank's clock gate is enabled
-during reset, so the clock must run while ``rst_n`` is low. The scalar
+issue is enabled from every bank. Every clock gate, bank and fine, is
+enabled during reset, so the clock must run while ``rst_n`` is low. The scalar
 core is reset with the block and sends nothing while ``rst_n`` is low. The vector units must be reset
 with the block, because a completion for a micro-op from before the reset
 would be taken for a new one.
