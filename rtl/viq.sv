@@ -116,7 +116,6 @@ module viq
   // ------------------------------------------------------------------------
 
   localparam int SLOT_W  = $clog2(DEPTH);
-  localparam int COUNT_W = $clog2(DEPTH + 1);
 
   // ------------------------------------------------------------------------
   // Internal signals
@@ -154,7 +153,6 @@ module viq
   logic [NUM_BANKS-1:0][SLOT_W-1:0]      bank_alloc_slot;
   logic [NUM_BANKS-1:0][MASK_W-1:0]      bank_alloc_mask;
   logic [NUM_BANKS-1:0][CQ_IDX_W-1:0]    bank_alloc_cq_idx;
-  logic [NUM_BANKS-1:0][COUNT_W-1:0]     bank_free_count;
   logic [NUM_BANKS-1:0]                  grant_valid;
   logic [NUM_BANKS-1:0][SLOT_W-1:0]      grant_slot;
   logic [NUM_BANKS-1:0][SLOT_W-1:0]      read_slot;
@@ -245,7 +243,6 @@ module viq
     .vc_q_writes_vd       (vc_q_writes_vd),
     .vc_q_vd              (vc_q_vd),
     .slot_free_vec        (slot_free_vec),
-    .bank_free_count      (bank_free_count),
     .cq_free_count        (cq_free_count),
     .cq_tail              (cq_tail),
     .slot_alloc_valid     (slot_alloc_valid),
@@ -323,7 +320,6 @@ module viq
     .alloc_slot      (bank_alloc_slot[0]),
     .alloc_mask      (bank_alloc_mask[0]),
     .alloc_cq_idx    (bank_alloc_cq_idx[0]),
-    .free_count      (bank_free_count[0]),
     .vc_q_valid      (vc_q_valid),
     .vc_q_writes_vd  (vc_q_writes_vd),
     .vc_q_vd         (vc_q_vd),
@@ -361,7 +357,6 @@ module viq
     .alloc_slot      (bank_alloc_slot[1]),
     .alloc_mask      (bank_alloc_mask[1]),
     .alloc_cq_idx    (bank_alloc_cq_idx[1]),
-    .free_count      (bank_free_count[1]),
     .vc_q_valid      (vc_q_valid),
     .vc_q_writes_vd  (vc_q_writes_vd),
     .vc_q_vd         (vc_q_vd),
@@ -399,7 +394,6 @@ module viq
     .alloc_slot      (bank_alloc_slot[2]),
     .alloc_mask      (bank_alloc_mask[2]),
     .alloc_cq_idx    (bank_alloc_cq_idx[2]),
-    .free_count      (bank_free_count[2]),
     .vc_q_valid      (vc_q_valid),
     .vc_q_writes_vd  (vc_q_writes_vd),
     .vc_q_vd         (vc_q_vd),
@@ -437,7 +431,6 @@ module viq
     .alloc_slot      (bank_alloc_slot[3]),
     .alloc_mask      (bank_alloc_mask[3]),
     .alloc_cq_idx    (bank_alloc_cq_idx[3]),
-    .free_count      (bank_free_count[3]),
     .vc_q_valid      (vc_q_valid),
     .vc_q_writes_vd  (vc_q_writes_vd),
     .vc_q_vd         (vc_q_vd),

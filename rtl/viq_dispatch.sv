@@ -36,7 +36,6 @@ module viq_dispatch
 
   // Free resources
   input  logic [DEPTH-1:0]                          slot_free_vec,
-  input  logic [NUM_BANKS-1:0][$clog2(DEPTH+1)-1:0] bank_free_count,
   input  logic [CQ_IDX_W:0]                         cq_free_count,
   input  logic [CQ_IDX_W-1:0]                       cq_tail,
 
@@ -163,8 +162,6 @@ module viq_dispatch
   logic [2:0]                            uop_count;
   logic [2:0]                            lane_count;
   logic [2:0]                            ready_twice;
-  logic [2:0]                            bank_uops   [NUM_BANKS];
-  logic [NUM_BANKS-1:0]                  bank_ok;
   logic                                  slots_ok;
   logic                                  cq_ok;
 
@@ -180,14 +177,9 @@ module viq_dispatch
   assign ready_twice = {1'b0, disp_ready, 1'b0};
 
   // Each test is written as free >= need to stay unsigned. Removed and
-  // discarded lanes still count, as the credit rule of the link asks.
-  always_comb begin
-    for (int b = 0; b < NUM_BANKS; b++) begin
-      bank_uops[b] = 3'(uop[0] & (bank_q[0] == 2'(b))) + 3'(uop[1] & (bank_q[1] == 2'(b)));
-      bank_ok[b]   = CREDIT_W'(bank_free_count[b]) >= CREDIT_W'(bank_uops[b]) + CREDIT_W'(disp_ready) + CREDIT_W'(1);
-    end
-  end
-
+  // discarded lanes still count, as the credit rule of the link asks. The
+  // slot term also bounds every bank to DEPTH - 1 entries in use, which is
+  // the bank's row count, so a bank has no term of its own.
   assign slots_ok = CREDIT_W'(slots_free) >= CREDIT_W'(uop_count) + CREDIT_W'(ready_twice) + CREDIT_W'(2);
   assign cq_ok    = CREDIT_W'(cq_free_count) >= CREDIT_W'(lane_count) + CREDIT_W'(ready_twice) + CREDIT_W'(2);
 
@@ -195,7 +187,7 @@ module viq_dispatch
     if (rst) begin
       disp_ready <= 1'b0;
     end else begin
-      disp_ready <= slots_ok & (&bank_ok) & cq_ok;
+      disp_ready <= slots_ok & cq_ok;
     end
   end
 

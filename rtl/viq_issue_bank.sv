@@ -6,7 +6,7 @@ module viq_issue_bank
   import viq_pkg::*;
 #(
   parameter int DEPTH = 24,
-  // The bank number only names the instance.
+  // The bank number only names the instance and its messages.
   /* verilator lint_off UNUSEDPARAM */
   parameter int BANK  = 0
   /* verilator lint_on UNUSEDPARAM */
@@ -23,7 +23,6 @@ module viq_issue_bank
   input  logic [$clog2(DEPTH)-1:0]       alloc_slot,
   input  logic [MASK_W-1:0]              alloc_mask,
   input  logic [CQ_IDX_W-1:0]            alloc_cq_idx,
-  output logic [$clog2(DEPTH+1)-1:0]     free_count,
 
   // Vector completion
   input  logic [NUM_VC-1:0]              vc_q_valid,
@@ -61,16 +60,17 @@ module viq_issue_bank
   // Sizes
   // ------------------------------------------------------------------------
 
+  // The slot term of the credit rule keeps a bank at DEPTH - 1 entries.
+  localparam int ROWS     = DEPTH - 1;
   localparam int SLOT_W   = $clog2(DEPTH);
-  localparam int COUNT_W  = $clog2(DEPTH + 1);
   localparam int ENTRY_W  = 5;
   localparam int NUM_SRC  = 3;
-  localparam int PAIRS    = DEPTH * (DEPTH - 1) / 2;
+  localparam int PAIRS    = ROWS * (ROWS - 1) / 2;
   localparam int HALF_W   = PAYLOAD_W / 2;
 
   // Bit of the age triangle for entries a < b, set when a is older than b
   function automatic int pair_index(input int a, input int b);
-    pair_index = a * DEPTH - (a * (a + 1)) / 2 + (b - a - 1);
+    pair_index = a * ROWS - (a * (a + 1)) / 2 + (b - a - 1);
   endfunction
 
   // ------------------------------------------------------------------------
@@ -79,36 +79,33 @@ module viq_issue_bank
 
   logic                                  gclk;
 
-  logic [DEPTH-1:0]                      valid_q;
-  logic [DEPTH-1:0]                      granted_q;
-  logic [DEPTH-1:0]                      held_q;
-  logic [NUM_SRC-1:0]                    src_ready_q [DEPTH];
-  logic [NUM_SRC-1:0][VTAG_W-1:0]        src_tag_q   [DEPTH];
-  logic [SLOT_W-1:0]                     slot_q      [DEPTH];
-  logic [MASK_W-1:0]                     mask_q      [DEPTH];
-  logic [CQ_IDX_W-1:0]                   cq_idx_q    [DEPTH];
+  logic [ROWS-1:0]                       valid_q;
+  logic [ROWS-1:0]                       granted_q;
+  logic [ROWS-1:0]                       held_q;
+  logic [NUM_SRC-1:0]                    src_ready_q [ROWS];
+  logic [NUM_SRC-1:0][VTAG_W-1:0]        src_tag_q   [ROWS];
+  logic [SLOT_W-1:0]                     slot_q      [ROWS];
+  logic [MASK_W-1:0]                     mask_q      [ROWS];
+  logic [CQ_IDX_W-1:0]                   cq_idx_q    [ROWS];
   logic [PAIRS-1:0]                      age_q;
-  logic [COUNT_W-1:0]                    free_count_q;
 
-  logic [DEPTH-1:0]                      valid_next;
-  logic [DEPTH-1:0]                      held_next;
-  logic [NUM_SRC-1:0]                    src_ready_now [DEPTH];
-  logic [MASK_W-1:0]                     mask_resolved [DEPTH];
+  logic [ROWS-1:0]                       valid_next;
+  logic [ROWS-1:0]                       held_next;
+  logic [NUM_SRC-1:0]                    src_ready_now [ROWS];
+  logic [MASK_W-1:0]                     mask_resolved [ROWS];
   logic [PAIRS-1:0]                      age_next;
-  logic [COUNT_W-1:0]                    free_count_next;
-  logic [COUNT_W-1:0]                    free_count_stay;
 
-  logic [DEPTH-1:0]                      killed;
-  logic [DEPTH-1:0]                      capture_hit;
-  logic [DEPTH-1:0]                      replay_hit;
-  logic [DEPTH-1:0]                      ready;
-  logic [DEPTH-1:0]                      older       [DEPTH];
-  logic [DEPTH-1:0]                      blocked;
-  logic [DEPTH-1:0]                      grant_onehot;
+  logic [ROWS-1:0]                       killed;
+  logic [ROWS-1:0]                       capture_hit;
+  logic [ROWS-1:0]                       replay_hit;
+  logic [ROWS-1:0]                       ready;
+  logic [ROWS-1:0]                       older       [ROWS];
+  logic [ROWS-1:0]                       blocked;
+  logic [ROWS-1:0]                       grant_onehot;
 
   logic                                  alloc_take;
-  logic [DEPTH-1:0]                      fill;
-  logic [DEPTH-1:0]                      alloc_hit;
+  logic [ROWS-1:0]                       fill;
+  logic [ROWS-1:0]                       alloc_hit;
   logic [ENTRY_W-1:0]                    alloc_entry;
   logic                                  alloc_found;
   logic [NUM_SRC-1:0][VTAG_W-1:0]        alloc_src_tag;
@@ -144,8 +141,8 @@ module viq_issue_bank
   logic [HALF_W-1:0]                     rdata_high;
 
   logic                                  gate_enable;
-  logic [DEPTH-1:0]                      entry_enable;
-  logic [DEPTH-1:0]                      resolve_hit;
+  logic [ROWS-1:0]                       entry_enable;
+  logic [ROWS-1:0]                       resolve_hit;
 
   // ------------------------------------------------------------------------
   // Bank clock gate
@@ -170,7 +167,7 @@ module viq_issue_bank
     alloc_found = 1'b0;
     fill        = '0;
     alloc_entry = '0;
-    for (int i = 0; i < DEPTH; i++) begin
+    for (int i = 0; i < ROWS; i++) begin
       if (!valid_q[i] && !alloc_found) begin
         fill[i]     = 1'b1;
         alloc_entry = ENTRY_W'(i);
@@ -180,7 +177,18 @@ module viq_issue_bank
   end
 
   assign alloc_take = alloc_valid & ~rst;
-  assign alloc_hit  = fill & {DEPTH{alloc_take}};
+  assign alloc_hit  = fill & {ROWS{alloc_take}};
+
+`ifndef SYNTHESIS
+  // Full bank check. The credit rule never lets dispatch allocate into a
+  // bank whose rows are all in use, since the bank has no entry term.
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(alloc_valid && !alloc_found))
+        else $error("bank %0d: allocation into a full bank", BANK);
+    end
+  end
+`endif
 
   assign alloc_src_tag[0] = alloc_payload[VS1_LSB +: VTAG_W];
   assign alloc_src_tag[1] = alloc_payload[VS2_LSB +: VTAG_W];
@@ -198,7 +206,7 @@ module viq_issue_bank
   assign replay_padded  = {{((1 << SLOT_W) - DEPTH){1'b0}}, replay_vec};
 
   always_comb begin
-    for (int i = 0; i < DEPTH; i++) begin
+    for (int i = 0; i < ROWS; i++) begin
       killed[i] = flush | (kill_valid & (|(mask_q[i] & kill_mask)));
 
       if (resolve_valid) begin
@@ -228,8 +236,8 @@ module viq_issue_bank
   // ------------------------------------------------------------------------
 
   always_comb begin
-    for (int j = 0; j < DEPTH; j++) begin
-      for (int i = 0; i < DEPTH; i++) begin
+    for (int j = 0; j < ROWS; j++) begin
+      for (int i = 0; i < ROWS; i++) begin
         if (j < i) begin
           older[j][i] = age_q[pair_index(j, i)];
         end else if (j > i) begin
@@ -242,9 +250,9 @@ module viq_issue_bank
   end
 
   always_comb begin
-    for (int i = 0; i < DEPTH; i++) begin
+    for (int i = 0; i < ROWS; i++) begin
       blocked[i] = 1'b0;
-      for (int j = 0; j < DEPTH; j++) begin
+      for (int j = 0; j < ROWS; j++) begin
         blocked[i] = blocked[i] | (ready[j] & older[j][i]);
       end
       grant_onehot[i] = ready[i] & ~blocked[i];
@@ -261,7 +269,7 @@ module viq_issue_bank
     grant_slot   = '0;
     grant_cq_idx = '0;
     grant_mask   = '0;
-    for (int i = 0; i < DEPTH; i++) begin
+    for (int i = 0; i < ROWS; i++) begin
       grant_valid  = grant_valid | ready[i];
       grant_entry  = grant_entry | ({ENTRY_W{grant_onehot[i]}} & ENTRY_W'(i));
       grant_slot   = grant_slot | ({SLOT_W{grant_onehot[i]}} & slot_q[i]);
@@ -277,7 +285,7 @@ module viq_issue_bank
   // A granted entry is removed one edge after its grant, at the edge that
   // latches its payload read address, so a new write never meets the read.
   always_comb begin
-    for (int i = 0; i < DEPTH; i++) begin
+    for (int i = 0; i < ROWS; i++) begin
       if (rst) begin
         valid_next[i] = 1'b0;
       end else begin
@@ -292,19 +300,10 @@ module viq_issue_bank
     end
   end
 
-  always_comb begin
-    free_count_stay = '0;
-    for (int i = 0; i < DEPTH; i++) begin
-      free_count_stay = free_count_stay + {{(COUNT_W - 1){1'b0}}, ~(valid_q[i] & ~killed[i] & ~granted_q[i] & ~rst)};
-    end
-  end
-
-  assign free_count_next = (alloc_take & alloc_found) ? free_count_stay - 1'b1 : free_count_stay;
-
   // The lowest free entry is made younger than every other entry.
   always_comb begin
-    for (int a = 0; a < DEPTH; a++) begin
-      for (int b = a + 1; b < DEPTH; b++) begin
+    for (int a = 0; a < ROWS; a++) begin
+      for (int b = a + 1; b < ROWS; b++) begin
         if (fill[b]) begin
           age_next[pair_index(a, b)] = 1'b1;
         end else if (fill[a]) begin
@@ -324,7 +323,6 @@ module viq_issue_bank
     valid_q      <= valid_next;
     held_q       <= held_next;
     age_q        <= age_next;
-    free_count_q <= free_count_next;
     if (rst) begin
       granted_q <= '0;
     end else begin
@@ -333,7 +331,7 @@ module viq_issue_bank
   end
 
   always_ff @(posedge gclk) begin
-    for (int i = 0; i < DEPTH; i++) begin
+    for (int i = 0; i < ROWS; i++) begin
       if (fill[i]) begin
         src_ready_q[i] <= alloc_src_ready;
       end else begin
@@ -350,14 +348,14 @@ module viq_issue_bank
   // one of its mask bits. Its gate hangs on the free-running clock beside
   // the bank gate, never below it, so that no register sees two gates.
   always_comb begin
-    for (int i = 0; i < DEPTH; i++) begin
+    for (int i = 0; i < ROWS; i++) begin
       resolve_hit[i] = resolve_valid & (|(mask_q[i] & resolve_mask));
     end
   end
 
-  assign entry_enable = alloc_hit | resolve_hit | {DEPTH{rst}};
+  assign entry_enable = alloc_hit | resolve_hit | {ROWS{rst}};
 
-  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+  for (genvar i = 0; i < ROWS; i++) begin : g_entry
     logic                           entry_clk;
     logic [NUM_SRC-1:0][VTAG_W-1:0] src_tag_r;
     logic [SLOT_W-1:0]              slot_r;
@@ -387,8 +385,6 @@ module viq_issue_bank
     assign mask_q[i]    = mask_r;
     assign cq_idx_q[i]  = cq_idx_r;
   end
-
-  assign free_count = free_count_q;
 
   // ------------------------------------------------------------------------
   // Payload macros, gated clock
