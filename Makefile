@@ -78,7 +78,7 @@ CI_CHECKS = lock,design,bench,coverage,mutants
 ci-signoff: $(SIGNOFF_VIEWS)
 	signoff run $(SIGNOFF) --only $(CI_CHECKS)
 
-ci: ci-signoff place equiv early check-floorplan check-sources test-check-sources
+ci: ci-signoff place equiv early check-floorplan check-sources test-check-sources test-hold-buffers
 
 # --------------------------------------------------------------------------
 # Cleaning

@@ -122,6 +122,44 @@ test-check-sources: $(GRID_SOURCES)
 	    || { cat $(PNR_DIR)/tests/sources_moved.log; echo "feed point check did not run"; exit 1; }
 	@echo "feed point check rejected the stale copy"
 
+# Hold buffers by path class, after the clock tree and in the final layout
+$(PNR_DIR)/reports/hold_buffers.rpt: $(PNR_DIR)/final.def scripts/hold_buffers.py
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/hold_buffers.py $< --out $@
+
+$(PNR_DIR)/reports/hold_buffers_cts.rpt: $(PNR_DIR)/7_cts.def scripts/hold_buffers.py
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/hold_buffers.py $< --out $@
+
+# The count must reject each broken layout of the case script
+HOLD_CASES = $(PNR_DIR)/tests/hold_buffers
+
+test-hold-buffers: scripts/hold_buffers.py tests/cases/hold_buffers_faults.py
+	@mkdir -p $(HOLD_CASES)
+	$(PYTHON) tests/cases/hold_buffers_faults.py $(HOLD_CASES)
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/hold_buffers.py $(HOLD_CASES)/good.def > $(HOLD_CASES)/good.log
+	@for class in "input ports to pin registers  *1  *0  *1 " "scan_in ports  *1  *0  *1 " \
+	        "scan paths within one leaf  *1  *0  *1 " "scan paths across leaves  *1  *1  *2 " \
+	        "functional, to register D  *1  *0  *1 " "total  *5  *1  *6 "; do \
+	    grep -q "^$$class" $(HOLD_CASES)/good.log \
+	        || { cat $(HOLD_CASES)/good.log; echo "hold buffer count missed: $$class"; exit 1; }; \
+	done
+	@for case in no_components no_nets unknown_master; do \
+	    if PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/hold_buffers.py $(HOLD_CASES)/$$case.def \
+	            > $(HOLD_CASES)/$$case.log 2>&1; then \
+	        echo "hold buffer count passed $$case.def"; exit 1; \
+	    fi; \
+	    grep "^HOLD BUFFERS FAIL" $(HOLD_CASES)/$$case.log \
+	        || { cat $(HOLD_CASES)/$$case.log; echo "hold buffer count did not run on $$case.def"; exit 1; }; \
+	done
+	@echo "hold buffer count rejected the broken layouts"
+
+# Cells by unit, synthesized and final
+$(PNR_DIR)/reports/units_synth.rpt: $(NETLIST) scripts/unit_cells.py scripts/hold_buffers.py
+	@mkdir -p $(@D)
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/unit_cells.py $< --out $@
+
+$(PNR_DIR)/reports/units_final.rpt: $(PNR_DIR)/final.def scripts/unit_cells.py scripts/hold_buffers.py
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/unit_cells.py $< --out $@
+
 $(PNR_DIR)/$(DESIGN_NAME)_placed.png: $(PNR_DIR)/6_detail_place.def scripts/layout_picture.tcl
 	LAYOUT_DEF=$< LAYOUT_PNG=$@ PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT_VIEW) scripts/layout_picture.tcl
 
@@ -135,7 +173,8 @@ $(PNR_DIR)/lib/.done: scripts/strip_macro_power.py
 
 .PHONY: floorplan pdn place pnr ir-estimate check-floorplan test-check-floorplan \
         check-sources test-check-sources \
-        layout-picture macro-power-libs cts route eco timing gds final FORCE
+        layout-picture macro-power-libs cts route eco timing gds final \
+        hold-buffers hold-buffers-cts test-hold-buffers unit-cells FORCE
 FORCE:
 
 floorplan: $(PNR_DIR)/1_floorplan.def
@@ -153,6 +192,9 @@ ir-estimate: $(PNR_DIR)/ir_estimate/ir_estimate.rpt
 check-floorplan: $(PNR_DIR)/floorplan_check.ok
 layout-picture: $(PNR_DIR)/$(DESIGN_NAME)_placed.png
 macro-power-libs: $(PNR_DIR)/lib/.done
+hold-buffers: $(PNR_DIR)/reports/hold_buffers.rpt
+hold-buffers-cts: $(PNR_DIR)/reports/hold_buffers_cts.rpt
+unit-cells: $(PNR_DIR)/reports/units_synth.rpt $(PNR_DIR)/reports/units_final.rpt
 
 # The check must reject the layout edited by the bad case
 test-check-floorplan: $(PNR_DIR)/6_detail_place.def

@@ -232,3 +232,12 @@ register files, in um2. A dash marks a figure that the run does not give.
      - 0
      - 10,374 (all cells)
      - ``signoff.rst``, ``release_1_1.rst``
+   * - Release 1.1 baseline for the area recovery, from run clean12
+     - analysis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 8,283 (synthesized)
+     - ``baseline_1_2.rst``
