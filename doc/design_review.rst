@@ -386,3 +386,71 @@ the runs that cover them are listed below.
        header.
      - Floorplan report, utilization script and floorplan check, and the
        LEF comparison in Pearlwort-VIQ integration notes.
+
+5. Release 1.2 rows
+===================
+
+Release 1.2 recovers area. Each bank has DEPTH − 1 rows and the credit
+rule has no entry term, since R24 showed that the last row and that term
+served no function, and the core is sized from the smaller netlist. Rows
+R32 to R34 come from the review of release 1.2's area recovery, made on
+its plan in the same way. The runs that cover them are due by the end of
+the release and are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 31 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R32
+     - On a die sized again by the 54% rule (core about 115.3 um wide),
+       the M8 and M9 straps keep their offset from the core origin while
+       the bumps stay centred. The east VDD bump moves about 0.9 um west
+       and loses one of its three feed straps (the strap at x 93.16 falls
+       outside its pad), which moves VDD feed away from the east edge,
+       where the VDD drop peaks.
+     - medium
+     - Strap offsets are taken from the bump centres. Every bump keeps at
+       least the feed straps it had in release 1.1 (three under the east
+       VDD bump and under each VSS bump, two under each west VDD bump),
+       and the floorplan check counts them. The drop is solved before
+       timing closure.
+     - Floorplan check of the straps under each bump. IR run on the first
+       placed layout of the new outline. Sign-off drop on each rail, with
+       maps.
+   * - R33
+     - The pipeline model is cut to two commit-queue entries, so its queue
+       term holds ``disp_ready`` low while one micro-op is in flight and a
+       bank never holds two. At 2 slots and 1 row the freed row is always
+       idle for two edges. The check of the bank bound passes without
+       reaching the state that it is about.
+     - medium
+     - The bound is checked at 3 slots, 2 rows and at least 3 commit-queue
+       entries, or with the queue term left out. A reachability run must
+       reach both rows in use (a micro-op allocated at the edge at which
+       the other's row is read) within five minutes. What the cut leaves
+       out is recorded with the model's sizes.
+     - ``make model`` with the new bound and its reachability run. The RTL
+       assertion against allocation into a full bank in every testbench
+       run, seen to fire once on a copy with the slot term loosened.
+   * - R34
+     - Clocking the input pin registers 20 ps early at SS (about 11 ps at
+       FF) takes that slack from every path they launch. The 288
+       writeback copy registers (``prev_tag``, ``prev_value``) keep about
+       23 ps of hold slack before skew and fail where a copy's clock lags
+       by more than 12 ps. The commit-queue write data into the
+       typical-only macros was repaired to a 5 ps margin. Up to about 330
+       buffers thus move downstream instead of going away.
+     - medium
+     - Each pin register's offset is the smaller of its input's need and
+       the fast-corner hold slack of the paths it launches. The copies
+       stand on the same early branch, which is left out of the branch
+       balance. The buffers that move downstream are counted in the
+       hold-buffer split.
+     - The hold-buffer split by class at the first tree and in the final
+       netlist. Fast-corner hold in both modes. The clock report's
+       port-register spread.

@@ -21,9 +21,9 @@ this document a *link cycle* is a clock cycle as seen at the pins, and
 *edge n after X* counts rising edges after the edge that captures X into
 its pin register.
 
-The sizing parameter DEPTH is the number of entries in each issue bank
-and the number of slots in the scalar operand table. The built design
-has DEPTH = 24.
+The sizing parameter DEPTH is the number of slots in the scalar operand
+table. Each issue bank has DEPTH − 1 entries. The built design has
+DEPTH = 24, so 23 entries a bank, and register ID reports DEPTH (3.7).
 
 2. Ports
 ========
@@ -173,25 +173,27 @@ indices modulo 128. A lane that is not valid, or that is removed at
 allocation by a kill or flush, takes no entry.
 
 ``disp_ready`` is a credit check made one cycle ahead. Let F be the
-number of free slots at the start of cycle t, E(b) the number of free
-entries in bank b, Q the number of free commit-queue entries, A the
-number of micro-ops and N the number of valid lanes in the dispatch pin
-registers in cycle t, A(b) those of them for bank b, and R the value of
+number of free slots at the start of cycle t, Q the number of free
+commit-queue entries, A the number of micro-ops and N the number of valid
+lanes in the dispatch pin registers in cycle t, and R the value of
 ``disp_ready`` in cycle t. ``disp_ready`` is high in cycle t + 1 exactly
-when the block is out of reset in cycle t and all of the following hold.
+when the block is out of reset in cycle t and both of the following hold.
 
 * F − A − 2R ≥ 2
-* E(b) − A(b) − R ≥ 1 for every bank b
 * Q − N − 2R ≥ 2
 
 A slot is free from the cycle after the edge at which it is granted,
-killed or flushed. A bank entry is free from the cycle after the edge at
-which its payload read address is latched (one edge after its grant), or
-at which it is killed or flushed. A commit-queue entry is free from the
-cycle after the edge at which it retires (its commit-status lane is
-loaded) or is removed. Lanes removed at allocation by a kill or flush
-still count in A, A(b) and N. The block never drops a transfer that was
-accepted.
+killed or flushed. A commit-queue entry is free from the cycle after the
+edge at which it retires (its commit-status lane is loaded) or is
+removed. Lanes removed at allocation by a kill or flush still count in A
+and N. The block never drops a transfer that was accepted.
+
+The rule has no term for bank entries. A bank entry is held one edge
+longer than its slot, until its payload read address is latched, and the
+slot term alone keeps every bank within its DEPTH − 1 entries
+(Pearlwort-VIQ specification, section 3.1). ``disp_ready`` is the same in
+every cycle as under the rule of release 1.1, whose third term for bank
+entries never turned it low.
 
 A micro-op whose scalar tag resolves r cycles after its transfer holds
 its slot for r + 4 cycles as ``disp_ready`` counts it: written at the end

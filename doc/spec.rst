@@ -25,15 +25,15 @@ unit reports completion by commit-queue index, and the commit queue retires
 up to two done entries a cycle in order. Banks 0 and 1 are arithmetic, bank 2
 is permute and bank 3 is load-store.
 
-DEPTH, the number of entries in each bank and of slots in the scalar operand
-table, is 24. Every port is registered at the pin, and every output comes
-from a register. The ports, ordering rules and registers are specified in
-Pearlwort-VIQ interface, sections 2 and 3.
+DEPTH, the number of slots in the scalar operand table, is 24. Each bank
+has DEPTH − 1 = 23 entries, because the credit rule never lets a bank hold
+more (section 3.1). Every port is registered at the pin, and every output
+comes from a register. The ports, ordering rules and registers are
+specified in Pearlwort-VIQ interface, sections 2 and 3.
 
 The block is built in ASAP7 for 900 MHz at SS, 0.63 V and 100 C with 5% OCV,
 and is placed flat as one level, ``viq``, named after its top module. It
-holds ten SRAM macros and about 50,000 cells at 16 entries a bank, more at
-DEPTH 24 (section 8.1).
+holds ten SRAM macros and about 57,000 synthesized cells (section 8.1).
 
 2. Units
 ========
@@ -68,11 +68,12 @@ units are listed below.
        resolve and flush, sent to every slot, entry, issue stage and
        commit-queue entry.
    * - ``viq_issue_bank`` (four)
-     - DEPTH entries of source tags and ready bits, scalar-held bit, slot
-       index, branch mask and commit-queue index, wakeup from the three
-       completion buses, age matrix, select, the grant, read and issue
-       stages, two payload macros, the bank's clock gate and one clock gate
-       an entry.
+     - DEPTH − 1 entries of source tags and ready bits, scalar-held bit,
+       slot index, branch mask and commit-queue index, wakeup from the
+       three completion buses, age matrix, select, the grant, read and
+       issue stages, two payload macros, the bank's clock gate, one clock
+       gate an entry and a simulation assertion against allocation into a
+       full bank.
    * - ``viq_commit_queue``
      - 128 entries with valid, done, exception and kind flags in flops,
        entry words in two macros (even and odd index), in-order retire of up
@@ -100,7 +101,8 @@ Macro                  Count  Size (um)       Use
 =====================  =====  ==============  ===================================
 
 The payload macros are addressed by entry and clocked by their bank's gated
-clock. The commit-queue macros are addressed by index / 2 and run on the
+clock. A bank uses rows 0 to 22 of each, and rows 23 to 31 are never
+written. The commit-queue macros are addressed by index / 2 and run on the
 free-running clock. A bank entry is freed only after its read address has
 been latched, and the commit queue forwards write data to a head-pair read
 of the same row, so no macro reads and writes one address at one edge.
@@ -187,31 +189,43 @@ again at the end of t + r + 5. The slot is thus held for r + 4 cycles as the
 credit rule of Pearlwort-VIQ interface, section 3.1, counts it. Section 8.4
 derives the throughput from this figure.
 
-A bank holds at most DEPTH − 1 entries, 23 at DEPTH 24, because the slot
-term of the credit rule binds first. The two lanes never name one bank,
-so a bank takes at most one micro-op a cycle, and each of its entries
-holds a slot until its grant and the entry itself for one edge more. The
-slot term keeps two free slots for the transfer that ``disp_ready``
-allows next, and one bank can use only one of them. Its slots held plus
-its micro-ops in the pin registers thus never exceed DEPTH − 1, and the
-bank's own entry term never turns ``disp_ready`` low. The last row of
-each bank (its tags, compares and row of the age matrix) and the entry
-term therefore serve no function. This was shown after the RTL was
-frozen, and the RTL keeps them. A later revision can size the banks to
-DEPTH − 1 rows and drop the entry term, with throughput unchanged. The
-directed_e run of the testbench fills one bank at a time behind waiting
-scalar tags, checks every cycle of ``disp_ready`` against the rule from
-the ports, and reaches 23 entries in every bank.
+Each bank has DEPTH − 1 rows, 23 at DEPTH 24, because the slot term of
+the credit rule never lets a bank hold more, and the rule has no term for
+bank entries. A micro-op holds its slot until its grant, and its row for
+one edge more, until its payload read address is latched. The two lanes of
+a transfer never name one bank, so a transfer adds at most one micro-op to
+a bank. When ``disp_ready`` is high in cycle t, the slot term checked in
+cycle t − 1 has left the slots held in cycle t plus the micro-ops in the
+dispatch pin registers at DEPTH − 2 or fewer. Every row in use in cycle
+t + 1 belongs to one of those micro-ops, including one granted at the end
+of t, whose row outlives its slot by that edge. A bank thus has at most
+DEPTH − 2 rows in use when it allocates the micro-op of the transfer on t,
+and at most DEPTH − 1 after it.
+
+Release 1.1 had DEPTH rows a bank and a third term, E(b) − A(b) − R ≥ 1,
+in which E(b) is the free entries of bank b counted over DEPTH rows, A(b)
+the micro-ops for bank b in the dispatch pin registers and R the value of
+``disp_ready``. That term follows from the slot term of the same cycle,
+because a bank grants at most once a cycle and so holds at most one row
+past its slot. It never turned ``disp_ready`` low, and without it
+``disp_ready`` is the same in every cycle. Each bank asserts in
+simulation that no allocation finds all its rows in use. The directed_e
+run of the testbench fills one bank at a time behind waiting scalar tags,
+checks every cycle of ``disp_ready`` against the rule from the ports, and
+must reach 23 entries in every bank, as it did on the 24 rows of release
+1.1.
 
 3.2 Vector wakeup and select
 ----------------------------
 
 The one-cycle loop runs from the completion pin registers through the tag
 compare at every entry, the AND of the three source-ready bits with the
-scalar-held bit and the replay mask, the age pick over DEPTH entries and the
-grant multiplexer into the grant stage. A dependent of a completion on link
-cycle c is granted at the end of c + 1 and appears on its issue port in
-cycle c + 4. Section 8.5 budgets this loop.
+scalar-held bit and the replay mask, the age pick and the grant
+multiplexer into the grant stage. The age pick blocks each of the bank's
+DEPTH − 1 entries on any of its 22 older entries that is ready. A
+dependent of a completion on link cycle c is granted at the end of c + 1
+and appears on its issue port in cycle c + 4. Section 8.5 budgets this
+loop.
 
 3.3 Scalar tag and replay
 -------------------------
@@ -309,8 +323,8 @@ vector units must be reset with the block. Pearlwort-VIQ interface, section
 ----------------
 
 Each bank has one clock gate. It clocks the bank's valid, held, granted and
-ready bits, its age matrix, its free count and its two payload macros,
-and it is enabled when any of the following holds in the cycle:
+ready bits, its age matrix and its two payload macros, and it is enabled
+when any of the following holds in the cycle:
 
 * the bank holds a valid entry
 * the bank takes an allocation
@@ -337,8 +351,9 @@ Bank entry fields             1 x    39         allocation of the entry or resol
 Commit-queue flags            1 x    24         allocation or completion of one of 8 entries
 ============================  =====  =========  ==============================================
 
-There are 24 slots, 4 x 24 entries and 16 groups of flags, so 184 gates
-clock 6,024 registers. The fine gates hang on the free-running clock,
+There are 24 slots, 4 x 23 entries and 16 groups of flags, so 180 gates
+clock 5,868 registers. Release 1.1, with 4 x 24 entries, had 184 gates on
+6,024 registers. The fine gates hang on the free-running clock,
 never below a bank gate, so that no register sees two gates. ``scan_en``
 drives every test enable. The layout may split a gate into several copies
 on the same enable, one for each cluster of its registers (section 11).
@@ -352,9 +367,9 @@ Every flop is a scan flop, on 16 chains balanced to within one flop. The
 ports ``scan_in[15:0]``, ``scan_out[15:0]`` and ``scan_en`` stand in the RTL,
 with ``scan_out`` held low until the chains are stitched. The chains are
 stitched by location after the first global placement, and ``scan_en`` is
-buffered as a tree. The macros are outside the chains. With about 11,000
-flops (estimate, section 8.1) a chain holds about 700, and one load takes
-about 7 us at the 100 MHz shift clock.
+buffered as a tree. The macros are outside the chains. With the 10,163
+flops of release 1.2's synthesis (section 8.1) a chain holds about 635,
+and one load takes about 6.4 us at the 100 MHz shift clock.
 
 8. Sizes and margins
 ====================
@@ -362,9 +377,10 @@ about 7 us at the 100 MHz shift clock.
 8.1 Cells and area
 ------------------
 
-The flop count follows from the field widths, and the table below gives it
-by unit at DEPTH 16 and 24. The commit-queue figure assumes a branch mask in
-every entry, which accounts for 768 flops.
+The flop count follows from the field widths. The table below gives the
+estimate by unit that was made before the first synthesis run, for banks of
+DEPTH rows at DEPTH 16 and 24. The commit-queue figure assumes a branch mask
+in every entry, which accounts for 768 flops.
 
 =========================================  ==========  ==========
 Unit                                       DEPTH 16    DEPTH 24
@@ -380,11 +396,28 @@ Total (estimate)                           8,300       11,090
 
 The wakeup comparators, the slot comparators, the read multiplexers and the
 age matrices grow by a half or more from DEPTH 16 to 24, and the flops by a
-third. The estimate of about 50,000 cells and 8,000 um2 at DEPTH 16 is
+third. The estimate of about 50,000 cells and 8,000 um2 at DEPTH 16 was
 therefore expected to grow to 65,000 to 75,000 cells and 10,000 to
 12,000 um2 at DEPTH 24, within the sign-off ceiling of 100,000 cells. SLVT
-cells are held to 25% of all cells, with LVT as the base flavour. The
-measured figures are taken from the first synthesis run.
+cells are held to 25% of all cells, with LVT as the base flavour.
+
+The synthesized netlist of each release is measured as listed below.
+Registers are flip-flops by synthesis's count, and the cell area leaves
+out the macros.
+
+=======  ============================  ======  =========  ===============
+Release  Change                        Cells   Registers  Cell area (um2)
+=======  ============================  ======  =========  ===============
+1.0      first netlist at DEPTH 24     60,356  10,383     8,375
+1.1      fine clock gates              58,545  10,455     8,283
+1.2      DEPTH − 1 rows a bank         56,940  10,163     8,069.9
+=======  ============================  ======  =========  ===============
+
+Each bank of release 1.2 has 73 registers fewer than in release 1.1. They
+are the 45 of its last row (39 entry fields, three source-ready bits and
+the valid, granted and held bits), the 23 age-matrix bits that ordered that
+row against the others, and the 5-bit free count. The four banks account
+for all 292 registers between the two releases.
 
 8.2 Outline and core
 --------------------
@@ -398,7 +431,8 @@ east. Scan flops, macro hold buffers, repair and the clock tree add about
 
 The macros take 1,285 um2. Taps are placed every 25 um in each row of
 0.27 um, with one at each end, and take 130 to 180 um2. The table below
-gives the core for the range of section 8.1.
+gives the core for the range of section 8.1 and for the netlists of
+releases 1.0 and 1.2.
 
 ==============================  ==============  ====================
 Synthesized cell area (um2)     Core (um2)      Core W x H (um)
@@ -406,18 +440,26 @@ Synthesized cell area (um2)     Core (um2)      Core W x H (um)
 8,000                           19,660          114.5 x 171.7
 10,000                          23,980          126.4 x 189.7
 12,000                          28,270          137.3 x 205.9
-8,375 (first synthesis run)     20,736          117.07 x 177.12
+8,375 (release 1.0)             20,736          117.072 x 177.120
+8,069.9 (release 1.2)           20,181          115.344 x 174.960
 ==============================  ==============  ====================
 
-The last row is the first synthesis run at DEPTH 24 (the record of the
-first synthesis in ``runs/``), from which the floorplan is sized at run time
-with the taps that the floorplan actually places (3,479 cells, 101 um2).
+In the rows of a release the width is rounded up to 0.432 um (whole sites
+and M5 tracks), and the height, 1.5 times that width, to 2.16 um (whole
+rows and M4 tracks). Release 1.0 was sized from its first synthesis run at
+DEPTH 24, with the taps that the floorplan placed (3,479 cells, 101 um2).
+Release 1.1 kept that core of
+117.072 x 177.120 um. Its gated netlist of 8,283 um2 would have sized a
+core of 116.640 x 174.960 um, but on the kept core it placed at 53.0%, one
+point below the target and not more, so the die, pins and bumps stayed
+where the chip had them.
 
-Release 1.1 keeps release 1.0's core of 117.072 x 177.120 um
-(``core_outline`` in ``flow/settings.tcl``). Its gated netlist of
-8,283 um2 would size a core of 116.640 x 174.960 um, but placed on the
-kept core it fills 53.0%, one point below the target and not more, so the
-die, pins and bumps stay where the chip has them.
+Release 1.2 sizes the core from its own netlist. The 8,069.9 um2 of cells
+give a core of 115.344 x 174.960 um and a die of 119.664 x 179.280 um
+(21,453 um2), and the floorplan places 3,443 taps (100.4 um2). The first
+placement of this netlist fills 53.2% by the floorplan check. The bump
+array stays centred on the core, so the die, the pins and the bumps move
+from where release 1.1 had them.
 
 8.3 Pins
 --------
@@ -465,7 +507,7 @@ The figures for r spread evenly are bounds from the mean hold time. At
 DEPTH 20 the mean need of 17 slots leaves 3 spare, less than two standard
 deviations of the occupancy, so short stalls are expected there. The bank
 entries do not bind, because in the workload run a bank takes a micro-op
-every other cycle and holds it about r + 5 cycles, 7 of 24 entries at r = 8.
+every other cycle and holds it about r + 5 cycles, 7 of 23 entries at r = 8.
 The commit queue holds a micro-op for about r + L + 8 cycles, where L is the
 vector unit's latency, so its 128 entries bind only when r + L exceeds about
 56.
@@ -482,26 +524,30 @@ resolve8 run resolves every tag at 8 cycles and is held to the same figure.
 
 At the slow corner the 1,111 ps period less 33 ps of setup uncertainty, with
 a 5% derate on the path, leaves (1,111 − 33) / 1.05 = 1,027 ps. The table
-below budgets the one-cycle select loop of section 3.2 at DEPTH 24, with the
-figures at DEPTH 16 for comparison. The stage delays are estimates from gate
-counts in the slow library, and the first synthesis run gives the path.
+below budgets the one-cycle select loop of section 3.2 for banks of 24
+rows, with the figures for 16 rows for comparison. The stage delays are
+estimates from gate counts in the slow library, made before the first
+synthesis run, which gives the path.
 
 ===================================================  ========  ========
-Step (ps)                                            DEPTH 16  DEPTH 24
+Step (ps)                                            16 rows   24 rows
 ===================================================  ========  ========
 Completion pin register, clock to output             85        85
 Tag buffering to the farthest comparator             170       200
 7-bit compare and ready AND                          130       130
-Age pick over DEPTH entries                          150       190
+Age pick over the older entries                      150       190
 Grant multiplexer and register setup                 150       170
 Total                                                685       775
 ===================================================  ========  ========
 
 On the core for 10,000 um2 of cells the farthest comparator lies about
-155 um from the completion pins, against 134 um at DEPTH 16, and each tag bit drives 288 comparators instead of
-192. The age pick ANDs 23 older entries instead of 15, which adds one gate
-level, and the grant multiplexer has 24 inputs. The loop keeps about 250 ps,
-a quarter of the available time.
+155 um from the completion pins, against 134 um for 16 rows. Release
+1.2's banks of 23 rows shorten the loop a little, so the 24-row column
+bounds it. Each tag bit drives 276 comparators,
+against 288 for 24 rows and 192 for 16. The age pick ANDs 22 older
+entries, against 23 and 15, so it keeps the one gate level that 24 rows
+added over 16, and the grant multiplexer has 23 inputs. The loop keeps
+about 250 ps, a quarter of the available time.
 
 The writeback path from the pin registers through the slot comparators to
 the scalar-held bit of every bank entry also crosses the block in one cycle.
@@ -620,10 +666,10 @@ Register clock pins                 11.29     5.23      ``power_gating.rst``
 Clock tree, gates included          5.87      5.78      ``power_gating.rst``
 ==================================  ========  ========  =======================
 
-A slot's value gate is open in 16.7% of cycles, a bank entry's in 2.2%
-and a group of commit-queue flags in 15.5%. The sign-off figure is
-1.5 mW above the estimate, because the 880 leaf gates need a level of
-clock buffers of their own. The goal of release 1.1 is 40.0 mW.
+In release 1.1 a slot's value gate was open in 16.7% of cycles, a bank
+entry's in 2.2% and a group of commit-queue flags in 15.5%. Its sign-off
+figure was 1.5 mW above the estimate, because the 880 leaf gates needed a
+level of clock buffers of their own. The goal of release 1.1 is 40.0 mW.
 
 9. Floorplan
 ============
@@ -659,11 +705,11 @@ Data flows from west to east. The table below places each group.
    * - Clock, scan and reset pins
      - Clock at the southwest corner, scan and reset on the south edge.
 
-The banks are not fenced. They hold about 62% of the placed cells, more
-than the east half can take at the target utilization, so the placer
-spreads each pair over its half of the core. In the routed layout the
-median register of bank 0 lies at (34, 25) um, bank 1 at
-(83, 33), bank 2 at (70, 129) and bank 3 at (106, 138).
+The banks are not fenced. They hold about 62% of the placed cells (release
+1.0), more than the east half can take at the target utilization, so the
+placer spreads each pair over its half of the core. In release 1.0's
+routed layout the median register of bank 0 lay at (34, 25) um,
+bank 1 at (83, 33), bank 2 at (70, 129) and bank 3 at (106, 138).
 
 Every macro has a halo, and no row narrower than the tap rule allows is left
 beside one. The project's floorplan check holds the placed design to the
@@ -721,8 +767,9 @@ logic that reads them, so one gate's registers spread over up to 60 um,
 more than one cell can drive. The tree script therefore halves each
 gate's registers along the longer side until every part holds at most 16
 registers within 25 um, and gives each further part a copy of the gate on
-the same enable and test enable. The 184 gates of the RTL become 880 such
-leaf gates (ICGx5), with about eight registers each. The leaf gates of
+the same enable and test enable. Release 1.1's 184 gates became 880 such
+leaf gates (ICGx5), with about eight registers each, and the 180 gates of
+release 1.2 are split in the same way. The leaf gates of
 each of the six regions hang on a tap of their own, whose tree the tree
 builder ends at the gates' clock pins, and the branch balance treats it
 as one more branch.
