@@ -204,7 +204,7 @@ test-check-floorplan: $(PNR_DIR)/6_detail_place.def
 	fi
 	@grep -q "^FLOORPLAN CHECK FAIL" $(PNR_DIR)/floorplan_faults.log \
 	    || { tail -n 20 $(PNR_DIR)/floorplan_faults.log; echo "floorplan check did not run"; exit 1; }
-	@for check in orientation pins keep-outs chains; do \
+	@for check in orientation pins keep-outs chains bump-straps; do \
 	    grep "^FAIL $$check:" $(PNR_DIR)/floorplan_faults.log \
 	        || { echo "floorplan check missed the fault in $$check"; exit 1; }; \
 	done

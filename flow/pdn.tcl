@@ -28,11 +28,32 @@ foreach {layer direction width spacing pitch offset} $grid_straps {
         -pitch $pitch -offset $offset
 }
 
-# M7 in three sets on one track pattern: dense, sparse, dense
-lassign $m7_strap m7_width m7_spacing sparse_pitch dense_pitch m7_offset
+set die     [$block getDieArea]
 set core    [$block getCoreArea]
 set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
 set core_x1 [expr {[$core xMax] / double($dbu)}]
+set bumps [bump_sites [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] \
+               [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+lassign [lrange [lindex $bumps 0] 2 3] reference_x reference_y
+
+# M8 and M9 from the southwest bump
+# Set from a bump, not the core origin, so every pad keeps its straps on any die.
+# pdngen centres the first strap of each pair, VSS, on its offset, and
+# VDD follows at one width and spacing.
+foreach {layer direction width spacing pitch offset} $bump_straps {
+    set from [expr {$direction eq "vertical" ? $reference_x - $core_x0 : $reference_y - $core_y0}]
+    set start [expr {fmod($from + $offset - $width - $spacing, $pitch)}]
+    if {$start < 0} {
+        set start [expr {$start + $pitch}]
+    }
+    set start [expr {round($start * $dbu) / double($dbu)}]
+    add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing \
+        -pitch $pitch -offset $start
+}
+
+# M7 in three sets on one track pattern: dense, sparse, dense
+lassign $m7_strap m7_width m7_spacing sparse_pitch dense_pitch m7_offset
 set west_end   $core_x0
 set east_start $core_x1
 foreach inst [$block getInsts] {
@@ -99,60 +120,82 @@ foreach net {VDD VSS} {
         -error_file [file join $::env(PNR_DIR) grid_$net.rpt]
 }
 
+# Top straps by net and layer, as centre, low end and high end (um)
+foreach net {VDD VSS} {
+    foreach {layer direction width spacing pitch offset} $bump_straps {
+        set straps($net,$layer) {}
+        set vertical($layer) [expr {$direction eq "vertical"}]
+    }
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [$box getWireShapeType] ne "STRIPE"} {
+                continue
+            }
+            set layer [[$box getTechLayer] getName]
+            if {![info exists straps($net,$layer)]} {
+                continue
+            }
+            if {$vertical($layer)} {
+                set strap [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [$box yMin] [$box yMax]]
+            } else {
+                set strap [list [expr {([$box yMin] + [$box yMax]) / 2.0}] [$box xMin] [$box xMax]]
+            }
+            lappend straps($net,$layer) [lmap value $strap {expr {$value / double($dbu)}}]
+        }
+    }
+}
+
+# Every M8 and M9 strap where the settings put it from the southwest bump
+foreach {layer direction width spacing pitch offset} $bump_straps {
+    set reference [expr {$direction eq "vertical" ? $reference_x : $reference_y}]
+    foreach net {VDD VSS} shift [list 0.0 [expr {-$width - $spacing}]] {
+        if {[llength $straps($net,$layer)] == 0} {
+            error "no $layer strap of $net was built"
+        }
+        foreach strap $straps($net,$layer) {
+            set phase [expr {fmod([lindex $strap 0] - $reference - $offset - $shift, $pitch)}]
+            if {min(abs($phase), $pitch - abs($phase)) > 0.0005} {
+                error [format "%s strap of %s at %.3f um is off its place from the bump at %.3f" \
+                           $layer $net [lindex $strap 0] $reference]
+            }
+        }
+    }
+}
+
 # --------------------------------------------------------------------------
 # Bump feed points
 # --------------------------------------------------------------------------
 
 # Each bump feeds the M9 straps of its net under its pad, at a few points
 # along each strap.
-set die [$block getDieArea]
-set center_x [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
-set center_y [expr {([$die yMin] + [$die yMax]) / 2.0 / $dbu}]
-
 foreach net {VDD VSS} {
-    set straps($net) {}
-    foreach swire [[$block findNet $net] getSWires] {
-        foreach box [$swire getWires] {
-            if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} {
-                continue
-            }
-            lappend straps($net) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        }
-    }
     set points($net) {}
 }
-
-set bump_list {}
-for {set column 0} {$column < $bump_columns} {incr column} {
-    for {set row 0} {$row < $bump_rows} {incr row} {
-        set x [expr {$center_x + ($column - ($bump_columns - 1) / 2.0) * $bump_pitch}]
-        set y [expr {$center_y + ($row - ($bump_rows - 1) / 2.0) * $bump_pitch}]
-        set net [expr {($column + $row) % 2 == 0 ? "VDD" : "VSS"}]
-        lappend bump_list $net $x $y
-        set fed 0
-        foreach strap $straps($net) {
-            lassign $strap x0 y0 x1 y1
-            set strap_x [expr {($x0 + $x1) / 2.0 / $dbu}]
-            if {abs($strap_x - $x) > $bump_pad / 2} {
-                continue
-            }
-            for {set point 0} {$point < $bump_points} {incr point} {
-                set point_y [expr {$y + ($point - ($bump_points - 1) / 2.0) * $bump_pad / $bump_points}]
-                if {$point_y * $dbu >= $y0 && $point_y * $dbu <= $y1} {
-                    lappend points($net) [format {["M9", %.3f, %.3f]} $strap_x $point_y]
-                    incr fed
-                }
+foreach site $bumps {
+    lassign $site name net x y
+    set fed 0
+    foreach strap $straps($net,M9) {
+        lassign $strap strap_x y0 y1
+        if {abs($strap_x - $x) > $bump_pad / 2} {
+            continue
+        }
+        for {set point 0} {$point < $bump_points} {incr point} {
+            set point_y [expr {$y + ($point - ($bump_points - 1) / 2.0) * $bump_pad / $bump_points}]
+            if {$point_y >= $y0 && $point_y <= $y1} {
+                lappend points($net) [format {["M9", %.3f, %.3f]} $strap_x $point_y]
+                incr fed
             }
         }
-        if {$fed == 0} {
-            error "bump $net at ($x, $y) lies over no M9 strap of its net"
-        }
+    }
+    if {$fed == 0} {
+        error "bump $name ($net) at ($x, $y) lies over no M9 strap of its net"
     }
 }
 
 set sources [open [file join $::env(PNR_DIR) $design.sources.toml] w]
 puts $sources "# Supply feed points of $design under its bumps (layer, x, y in um)"
-foreach {net x y} $bump_list {
+foreach site $bumps {
+    lassign $site name net x y
     puts $sources [format "# bump %s at %.3f %.3f" $net $x $y]
 }
 foreach net {VDD VSS} {

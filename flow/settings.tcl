@@ -80,9 +80,10 @@ set target_util      0.54
 set area_growth      1.15
 set aspect_ratio     1.5
 set core_margin      2.16
-# Release 1.0's core, kept while the placed utilization stays within a
-# point of the target. Empty sizes the core from the netlist.
-set core_outline     {117.072 177.120}
+# Release 1.2 sizes the core from its own netlist by the 54% rule. A
+# width and height here keep a given core instead, as releases 1.0 and
+# 1.1 kept 117.072 x 177.120 um.
+set core_outline     {}
 set tap_master       TAPCELL_ASAP7_75t_L
 set tap_distance     25
 set tap_min_row      14.0
@@ -148,16 +149,22 @@ set scan_chains      16
 # Power grid
 # --------------------------------------------------------------------------
 
-# M8 and M9 straps are as wide as the deck allows (2 um), at the 1 um
-# spacing it asks beside any strap longer than 1 um. Their offset puts
-# three straps of its rail under the east VDD bump and both VSS bumps,
-# and two under the west VDD bumps, where that rail's drop is lowest.
+# M5 and M6 mesh, offsets from the core origin
 # layer  direction  width  spacing  pitch  offset
 set grid_straps {
     M5  vertical    0.120  0.072   5.400   0.300
     M6  horizontal  0.288  0.096   5.400   0.513
-    M8  horizontal  2.000  1.000   6.000   4.000
-    M9  vertical    2.000  1.000   6.000   4.000
+}
+
+# M8 and M9 straps are as wide as the deck allows (2 um), at the 1 um
+# spacing it asks beside any strap longer than 1 um. The offset is the
+# centre of the nearest VDD strap from the centre of the southwest bump.
+# It puts three straps of its rail under the east VDD bump and every VSS
+# bump, and two under the west VDD bumps, where that rail's drop is lowest.
+# layer  direction  width  spacing  pitch  offset
+set bump_straps {
+    M8  horizontal  2.000  1.000   6.000  -1.560
+    M9  vertical    2.000  1.000   6.000  -2.536
 }
 
 # M7 straps are four times denser over the west column, out to this far
@@ -186,6 +193,39 @@ set bump_columns     2
 set bump_rows        3
 set bump_pad         16.0
 set bump_points      3
+
+# Least straps of its own net under each pad, release 1.1's counts
+# bump         M8  M9
+set bump_strap_floor {
+    west_south   3   2
+    west_middle  3   3
+    west_north   3   2
+    east_south   3   3
+    east_middle  2   3
+    east_north   2   3
+}
+
+# Name, net and centre (um) of each bump, west column first
+proc bump_sites {die_x0 die_y0 die_x1 die_y1} {
+    global bump_pitch bump_columns bump_rows
+    set column_names {west east}
+    set row_names    {south middle north}
+    if {$bump_columns != [llength $column_names] || $bump_rows != [llength $row_names]} {
+        error "bump names cover a 2 x 3 array, not $bump_columns x $bump_rows"
+    }
+    set centre_x [expr {($die_x0 + $die_x1) / 2.0}]
+    set centre_y [expr {($die_y0 + $die_y1) / 2.0}]
+    set sites {}
+    for {set column 0} {$column < $bump_columns} {incr column} {
+        for {set row 0} {$row < $bump_rows} {incr row} {
+            set x [expr {$centre_x + ($column - ($bump_columns - 1) / 2.0) * $bump_pitch}]
+            set y [expr {$centre_y + ($row - ($bump_rows - 1) / 2.0) * $bump_pitch}]
+            set net [expr {($column + $row) % 2 == 0 ? "VDD" : "VSS"}]
+            lappend sites [list [lindex $column_names $column]_[lindex $row_names $row] $net $x $y]
+        }
+    }
+    return $sites
+}
 
 # --------------------------------------------------------------------------
 # Placement and routing layers

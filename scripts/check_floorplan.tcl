@@ -361,6 +361,76 @@ foreach inst $cells {
 verdict scan-flops [expr {$plain == 0}] "$plain registers without scan"
 
 # --------------------------------------------------------------------------
+# Straps under the bumps
+# --------------------------------------------------------------------------
+
+# A strap counts under a pad where its centre line crosses the pad, as the
+# grid stage takes its feed points. Split pieces of one strap count once.
+foreach net {VDD VSS} {
+    foreach layer {M8 M9} {
+        set under($net,$layer) {}
+    }
+    set supply [$block findNet $net]
+    if {$supply eq "NULL"} {
+        continue
+    }
+    foreach swire [$supply getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [$box getWireShapeType] ne "STRIPE"} {
+                continue
+            }
+            set layer [[$box getTechLayer] getName]
+            if {$layer eq "M9"} {
+                lappend under($net,M9) [list [um [expr {([$box xMin] + [$box xMax]) / 2.0}]] \
+                                             [um [$box yMin]] [um [$box yMax]]]
+            } elseif {$layer eq "M8"} {
+                lappend under($net,M8) [list [um [expr {([$box yMin] + [$box yMax]) / 2.0}]] \
+                                             [um [$box xMin]] [um [$box xMax]]]
+            }
+        }
+    }
+}
+
+foreach {name m8 m9} $bump_strap_floor {
+    set strap_floor($name) [list $m8 $m9]
+}
+set strap_faults {}
+set strap_counts {}
+foreach site [bump_sites $die_x0 $die_y0 $die_x1 $die_y1] {
+    lassign $site name net x y
+    if {![info exists strap_floor($name)]} {
+        lappend strap_faults "bump $name has no strap count in the settings"
+        continue
+    }
+    set counts {}
+    foreach layer {M8 M9} least $strap_floor($name) {
+        set across [expr {$layer eq "M9" ? $x : $y}]
+        set along  [expr {$layer eq "M9" ? $y : $x}]
+        set centres {}
+        foreach strap $under($net,$layer) {
+            lassign $strap centre low high
+            if {abs($centre - $across) <= $bump_pad / 2 && $low <= $along && $along <= $high} {
+                dict set centres [format %.3f $centre] 1
+            }
+        }
+        set count [dict size $centres]
+        lappend counts $count
+        if {$count < $least} {
+            lappend strap_faults [format "%s %s bump at (%.3f, %.3f) has %d %s straps under its pad, needs %d" \
+                                      $name $net $x $y $count $layer $least]
+        }
+    }
+    lappend strap_counts "$name $net [join $counts /]"
+    unset strap_floor($name)
+}
+foreach name [array names strap_floor] {
+    lappend strap_faults "strap count given for bump $name, which the array does not have"
+}
+verdict bump-straps [expr {[llength $strap_faults] == 0}] \
+    [expr {[llength $strap_faults] ? [join $strap_faults {; }] : \
+        "M8/M9 straps of each bump's net under its pad: [join $strap_counts {, }]"}]
+
+# --------------------------------------------------------------------------
 # Routing layers
 # --------------------------------------------------------------------------
 

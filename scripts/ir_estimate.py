@@ -57,7 +57,7 @@ MACRO_MW = {"fakeregfile_32x46": 1.2, "fakeregfile_64x64": 2.0}
 SETTINGS_DUMP = r"""
 set ::env(PLATFORM_DIR) [lindex $argv 1]
 source [lindex $argv 0]
-foreach name {grid_straps rail_width macro_strap macro_grid_halo halo_x halo_y
+foreach name {grid_straps bump_straps rail_width macro_strap macro_grid_halo halo_x halo_y
               row_height bump_pitch bump_columns bump_rows bump_pad bump_points
               top_layer_resistance area_growth m7_strap} {
     puts "$name\t[join [set $name] { }]"
@@ -180,6 +180,25 @@ def straps_from_settings(settings, floorplan):
                                  if m["box"][0] - macro_halo < centre < m["box"][2] + macro_halo]
                 for low, high in blocked(keep_outs, *span):
                     straps[net].append(Strap(layer, vertical, centre, low, high, width))
+            position += pitch
+
+    # M8 and M9 from the southwest bump, in pairs of a VSS strap and the
+    # VDD strap one width and spacing east or north of it
+    _, reference_x, reference_y = bumps(settings, floorplan)[0]
+    fields = list(settings["bump_straps"])
+    for index in range(0, len(fields), 6):
+        layer, direction = fields[index], fields[index + 1]
+        width, spacing, pitch, offset = (float(v) for v in fields[index + 2:index + 6])
+        vertical = direction == "vertical"
+        start, end = (core[0], core[2]) if vertical else (core[1], core[3])
+        span = (core[1], core[3]) if vertical else (core[0], core[2])
+        reference = reference_x if vertical else reference_y
+        position = start + (reference + offset - width - spacing - start) % pitch
+        while position + width / 2 <= end:
+            straps["VSS"].append(Strap(layer, vertical, position, span[0], span[1], width))
+            if position + 1.5 * width + spacing <= end:
+                straps["VDD"].append(Strap(layer, vertical, position + width + spacing,
+                                           span[0], span[1], width))
             position += pitch
 
     # Macro grids on M5

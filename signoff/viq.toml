@@ -106,5 +106,5 @@ workload = "test=workload"
 # Feed points under the six bumps of the 2 x 3 array on M9, written by
 # flow/pdn.tcl (build/pnr/viq.sources.toml) and copied here. make
 # check-sources fails when the two differ.
-sources.VDD = [["M9", 39.160, 35.387], ["M9", 39.160, 40.720], ["M9", 39.160, 46.053], ["M9", 33.160, 35.387], ["M9", 33.160, 40.720], ["M9", 33.160, 46.053], ["M9", 39.160, 135.387], ["M9", 39.160, 140.720], ["M9", 39.160, 146.053], ["M9", 33.160, 135.387], ["M9", 33.160, 140.720], ["M9", 33.160, 146.053], ["M9", 93.160, 85.387], ["M9", 93.160, 90.720], ["M9", 93.160, 96.053], ["M9", 87.160, 85.387], ["M9", 87.160, 90.720], ["M9", 87.160, 96.053], ["M9", 81.160, 85.387], ["M9", 81.160, 90.720], ["M9", 81.160, 96.053]]
-sources.VSS = [["M9", 42.160, 85.387], ["M9", 42.160, 90.720], ["M9", 42.160, 96.053], ["M9", 36.160, 85.387], ["M9", 36.160, 90.720], ["M9", 36.160, 96.053], ["M9", 30.160, 85.387], ["M9", 30.160, 90.720], ["M9", 30.160, 96.053], ["M9", 90.160, 35.387], ["M9", 90.160, 40.720], ["M9", 90.160, 46.053], ["M9", 84.160, 35.387], ["M9", 84.160, 40.720], ["M9", 84.160, 46.053], ["M9", 78.160, 35.387], ["M9", 78.160, 40.720], ["M9", 78.160, 46.053], ["M9", 90.160, 135.387], ["M9", 90.160, 140.720], ["M9", 90.160, 146.053], ["M9", 84.160, 135.387], ["M9", 84.160, 140.720], ["M9", 84.160, 146.053], ["M9", 78.160, 135.387], ["M9", 78.160, 140.720], ["M9", 78.160, 146.053]]
+sources.VDD = [["M9", 38.296, 34.307], ["M9", 38.296, 39.640], ["M9", 38.296, 44.973], ["M9", 32.296, 34.307], ["M9", 32.296, 39.640], ["M9", 32.296, 44.973], ["M9", 38.296, 134.307], ["M9", 38.296, 139.640], ["M9", 38.296, 144.973], ["M9", 32.296, 134.307], ["M9", 32.296, 139.640], ["M9", 32.296, 144.973], ["M9", 92.296, 84.307], ["M9", 92.296, 89.640], ["M9", 92.296, 94.973], ["M9", 86.296, 84.307], ["M9", 86.296, 89.640], ["M9", 86.296, 94.973], ["M9", 80.296, 84.307], ["M9", 80.296, 89.640], ["M9", 80.296, 94.973]]
+sources.VSS = [["M9", 41.296, 84.307], ["M9", 41.296, 89.640], ["M9", 41.296, 94.973], ["M9", 35.296, 84.307], ["M9", 35.296, 89.640], ["M9", 35.296, 94.973], ["M9", 29.296, 84.307], ["M9", 29.296, 89.640], ["M9", 29.296, 94.973], ["M9", 89.296, 34.307], ["M9", 89.296, 39.640], ["M9", 89.296, 44.973], ["M9", 83.296, 34.307], ["M9", 83.296, 39.640], ["M9", 83.296, 44.973], ["M9", 77.296, 34.307], ["M9", 77.296, 39.640], ["M9", 77.296, 44.973], ["M9", 89.296, 134.307], ["M9", 89.296, 139.640], ["M9", 89.296, 144.973], ["M9", 83.296, 134.307], ["M9", 83.296, 139.640], ["M9", 83.296, 144.973], ["M9", 77.296, 134.307], ["M9", 77.296, 139.640], ["M9", 77.296, 144.973]]

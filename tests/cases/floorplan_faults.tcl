@@ -39,3 +39,21 @@ foreach iterm [$net getITerms] {
         break
     }
 }
+
+# VDD's M9 straps moved 0.9 um east of the bumps, as on a core 1.8 um
+# narrower with its straps set from the core origin: the east VDD bump
+# loses one
+set shift [expr {int(round(0.9 * $dbu))}]
+set moved {}
+foreach swire [[$block findNet VDD] getSWires] {
+    foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+            lappend moved $swire $box
+        }
+    }
+}
+foreach {swire box} $moved {
+    odb::dbSBox_create $swire [$box getTechLayer] [expr {[$box xMin] + $shift}] [$box yMin] \
+        [expr {[$box xMax] + $shift}] [$box yMax] [$box getWireShapeType]
+    odb::dbSBox_destroy $box
+}
