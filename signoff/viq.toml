@@ -66,13 +66,18 @@ committed = "views/viq_*.lib"
 built     = "build/handoff/lib/viq_*.lib"
 
 # --------------------------------------------------------------------------
-# Goals of release 1.1
+# Goals of release 1.2
 # --------------------------------------------------------------------------
 
-# Workload power at TT, against 44.76 mW in release 1.0
+# Workload power at TT, no more than release 1.1's 38.98 mW
 [[goal]]
 figure = "power_mw"
-max    = 40.0
+max    = 38.98
+
+# Die of the core sized from release 1.2's netlist (119.664 x 179.280 um)
+[[goal]]
+figure = "die_area_um2"
+max    = 21454
 
 # --------------------------------------------------------------------------
 # Extra testbench run
