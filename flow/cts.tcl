@@ -703,6 +703,8 @@ foreach inst $moved {
 }
 puts "clock buffers centred on M5 strap pairs: [llength $moved]"
 
+source [file join [file dirname [info script]] scan_order.tcl]
+
 # --------------------------------------------------------------------------
 # Timing repair on the built tree
 # --------------------------------------------------------------------------

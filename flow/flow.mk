@@ -20,13 +20,15 @@ PNR_ENV = PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(NETLIST) SDC_FILE=$(SDC_FILE) P
 # Stages
 # --------------------------------------------------------------------------
 
-# A stage reruns only when the content of its script, its input layout,
-# the settings or the constraints changes. Its .sum file is rewritten only
-# then, so that make sees a new time on it.
+# A stage reruns only when the content of its script, the scripts that it
+# sources, its input layout, the settings or the constraints changes. Its
+# .sum file is rewritten only then, so that make sees a new time on it.
+STAGE_SOURCES_7_cts := flow/scan_order.tcl
+
 define stage
 $(PNR_DIR)/$(1).sum: $(3) FORCE
 	@mkdir -p $$(@D)
-	@{ md5sum $(2) $(3) $(FLOW_SETTINGS) $(SDC_FILE); echo "$(PLATFORM_DIR)"; } > $$@.new
+	@{ md5sum $(2) $(STAGE_SOURCES_$(1)) $(3) $(FLOW_SETTINGS) $(SDC_FILE); echo "$(PLATFORM_DIR)"; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(if $(4),$(4),$(PNR_DIR)/$(1).def): $(PNR_DIR)/$(1).sum
