@@ -78,7 +78,21 @@ CI_CHECKS = lock,design,bench,coverage,mutants
 ci-signoff: $(SIGNOFF_VIEWS)
 	signoff run $(SIGNOFF) --only $(CI_CHECKS)
 
-ci: ci-signoff place equiv early check-floorplan check-sources test-check-sources test-hold-buffers
+ci: ci-signoff place equiv early check-floorplan check-sources test-check-sources \
+    test-hold-buffers test-full-bank test-unit-bank
+
+# --------------------------------------------------------------------------
+# Testbench checks
+# --------------------------------------------------------------------------
+
+# The banks have no entry term. Their full-bank assertion must fire on a
+# copy with one row fewer than the credit rule allows, and a copy with a
+# looser slot term must be stopped by the testbench.
+test-full-bank:
+	THREADS=$(THREADS) tests/cases/full_bank_loosened.sh
+
+test-unit-bank:
+	THREADS=$(THREADS) tests/unit/bank/run.sh
 
 # --------------------------------------------------------------------------
 # Cleaning
@@ -89,7 +103,8 @@ CLEAN_DIRS += build/synth build/pnr build/equiv build/stamps build/signoff
 clean:
 	rm -rf $(CLEAN_DIRS)
 
-.PHONY: synth synth-sizes floorplan place check-floorplan equiv early bench ci ci-signoff clean
+.PHONY: synth synth-sizes floorplan place check-floorplan equiv early bench ci ci-signoff clean \
+        test-full-bank test-unit-bank
 
 # --------------------------------------------------------------------------
 # Layout picture of the README

@@ -137,3 +137,194 @@ are later work:
   anyway, so the gate hides the mutant, which is argued equivalent on
   every sequence and not proved. Run ``mut_scalar`` set it aside, and
   runs ``mut_bank`` and ``mut_cq`` counted it as a survivor.
+
+6. Release 1.2 landing
+======================
+
+Release 1.2 gives each issue bank DEPTH − 1 = 23 rows and drops the entry
+term of the credit rule, which the slot term makes redundant
+(Pearlwort-VIQ specification, section 3.1). Each bank holds an immediate
+assertion, left out of synthesis, that stops simulation on an allocation
+into a full bank.
+
+6.1 Runs
+--------
+
+Run ``mut12`` is ``signoff run signoff/viq.toml --only
+lock,design,bench,coverage,mutants -j 4`` on the RTL of release 1.2 with
+the locked testbench and directed_e as its extra bench. Run
+``mut12_deep10`` is the same command after seed 10 of the deep run was
+added to the extra bench (section 6.3). Their results are listed below
+beside those of release 1.1.
+
+===============================  ==========  ==========  ==========  ============
+Figure                           Bar         mut_cq      mut12       mut12_deep10
+===============================  ==========  ==========  ==========  ============
+Runs passed                      every run   12 of 12    12 of 12    12 of 12
+Micro-ops per 1,000 cycles       1,990       1,999       1,999       1,999
+Same, every tag at 8 cycles      1,990       2,000       2,000       2,000
+Line coverage                    90%         100%        100%        100%
+Branch coverage                  90%         100%        100%        100%
+Mutants caught, all modules      26 of 30    26          27          28
+Mutants caught, control logic    14 of 20    17          19          19
+Check time, mutants                          694 s       534 s       394 s
+===============================  ==========  ==========  ==========  ============
+
+Coverage in run ``mut12`` counts 635 of 635 lines and 158 of 158
+branches. The extra bench passed directed_e with every bank at 23
+entries at most, and the credit rule held in all 3,221 cycles that it
+checks.
+
+6.2 Survivors
+-------------
+
+The two entry-23 mutants and the entry-22 mutant of the free count of
+release 1.1 are gone with the row and the count. The payload write enable
+held high (mutant 6, ``u_bank1.u_payload_high``) is now caught by
+directed_c, which sees a wrong payload on the issue port of bank 1 in
+cycle 1,203. A bank that holds 23 entries has no free row, the row pick
+then gives row 0, and the stray write lands on a live entry.
+
+Four mutants survive in run ``mut12``. They are listed below.
+
+======  ================  ==============================  =============================================
+Number  Module            Place                           Mutation
+======  ================  ==============================  =============================================
+4       viq_issue_bank    viq_clock_gate.sv line 12,      Clock inverted at pin CLK of the entry gate
+                          ``u_bank1.g_entry[22]``
+5       viq_commit_queue  viq_cq_ram.sv line 15,          Clock inverted at pin wclk of the odd macro
+                          ``u_commit_queue.u_ram_odd``
+23      viq_issue_bank    viq_issue_bank.sv line 256,     Term ``ready[6] & older[6][11]`` of
+                          ``u_bank1.blocked[11]``         ``blocked[11]`` stuck at 0
+94      viq_scalar_table  viq_scalar_table.sv             ``resolve_valid`` stuck at 1 as the select of
+                          line 289, slot 19               the mask update
+======  ================  ==============================  =============================================
+
+Mutant 23 is new. The draw of line 256 follows the expression, and with 23
+rows it now falls on the pair of rows 6 and 11. Row 11 then ignores an
+older ready row 6, and both are granted in one cycle. The ports show this
+only when rows 6 and 11 are the two oldest ready entries of bank 1, row 6
+the older. No run of ``mut12`` reaches that state, but the locked
+testbench does with other seeds. Of seeds 1 to 40 of the random and deep
+runs, deep seeds 10, 12, 27 and 35 catch it with a wrong payload on the
+issue port of bank 1, and deep seeds 19 and 22 with a wrong
+``disp_ready``. Each of these seeds passes on the RTL. Section 6.3 gives
+the test that followed.
+
+Mutant 4 is the survivor of release 1.1 on the same row, which is now the
+last. The argument of section 5 holds for an allocation. A resolve is a
+second way in: with the gate clock inverted, the resolve clears its bits
+from the row's mask at the falling edge, so a kill of the same bit in the
+same cycle no longer finds the entry, which the design removes. The
+Pearlwort-VIQ interface, section 3.4, allows that pair. The generated
+traffic of the locked testbench never sends it, because the generator
+takes a killed bit off the branch list before it draws a resolve. The one
+such pair of directed_b meets a micro-op in a nearly empty bank 1, far
+from row 22. The mutant stays a listed miss, argued and not simulated.
+Seeds 1 to 20 of the random and deep runs miss it, as they miss mutant 5.
+A directed run that fills bank 1 to 23 entries under one branch bit and
+then kills and resolves that bit in one cycle would catch it, and so would
+a gate-level check of the gate's clock polarity.
+
+Mutant 5 is the survivor of release 1.1 in the commit queue, unchanged by
+this release, for the reason given in section 3.
+
+Mutant 94 changes no output while ``scan_en`` is low, and is argued
+equivalent below, not proved. Run ``mut_scalar`` set it aside, and runs
+``mut_bank``, ``mut_cq`` and ``mut12`` counted it as a survivor. The
+mask register of slot 19 is clocked by the slot's tag gate, whose enable
+is ``alloc_hit | resolve_hit | rst`` and whose test pin is ``scan_en``.
+The register's next value is the allocated mask when either lane
+allocates the slot. Otherwise it is ``mask_q & ~resolve_mask`` in the
+mutant, and the same only while ``resolve_valid`` is high in the design,
+which keeps ``mask_q`` when it is low. The paths are listed below.
+
+* Allocation. The gate opens and both write ``alloc_mask``.
+* Resolve hit. The gate opens only while ``resolve_valid`` is high, when
+  both write ``mask_q & ~resolve_mask``.
+* Reset. The gate opens with ``resolve_valid`` low (the cancel registers
+  reset it), so the two masks can differ by the bits of
+  ``resolve_mask``. The same edge clears ``used_q`` and ``held_q``, so
+  the slot is free.
+* A free slot. Its mask feeds ``killed``, which acts only through
+  ``used_q & ~killed`` and ``capture_vec & ~killed``, both low for a free
+  slot, and an allocation sets ``used_q`` whatever ``killed`` is. It also
+  feeds ``resolve_hit``, which opens the gate with ``resolve_valid``
+  high, when both again write ``mask_q & ~resolve_mask``. The mutant's
+  mask stays a subset of the design's, so the gate opens in the mutant
+  only when it opens in the design. The tag and ``is_tag`` registers on
+  the same gate take their own values, so an extra or a missing gate
+  pulse changes nothing there.
+* Kill and flush. They act through ``killed`` on ``used_q`` and
+  ``capture_q`` only, and neither opens the gate nor feeds the mask.
+* Test pin. With ``scan_en`` high the gate passes every edge, and a live
+  slot loses the bits of ``resolve_mask`` while ``resolve_valid`` is low.
+  A later kill of such a bit then removes the micro-op in the design and
+  not in the mutant, which the issue and commit ports show. This is the
+  only port sequence that tells them apart. The locked testbench ties
+  ``scan_en`` low, sign-off holds it low, and the RTL has no scan
+  function.
+
+The next allocation of the slot opens the gate and writes the same mask
+in both, so a difference left by reset never reaches a port while
+``scan_en`` is low.
+
+6.3 Deep run, seed 10
+---------------------
+
+Sign-off takes twelve runs of the main bench, so seed 10 of the deep run
+was added to the extra bench beside directed_e in the sign-off
+configuration. It runs in 8,667 cycles and counts for coverage and
+mutants, but not at a release. Run ``mut12_deep10`` gives its effect on
+the same draw of mutants. The deep run with seed 10 catches mutant 23,
+and the mutant check counts 28 of 30 and 19 of 20. The main bench alone
+still catches 27 of 30, which is the figure that binds at a release.
+
+Seeds 18, 24 and 30 of the deep run fail on release 1.2 and equally on
+release 1.1, at the same cycles (3,503, 875 and 4,496), with "no issue
+and no retire for 400 cycles". None of them is among the runs of
+sign-off. Their cause is not yet known and is an open point.
+
+6.4 Full-bank assertion
+-----------------------
+
+``make test-full-bank`` builds the locked testbench in Verilator three
+times, on copies of the RTL: the design unchanged, the slot term keeping
+one free slot instead of two, and each bank one row short (DEPTH − 2
+rows). It runs directed_e on each. Every edit is a checked replacement
+that fails when its text is missing, and a failed build fails the test.
+The test passes when the design passes, the row-short copy stops at the
+assertion, and the loosened copy is stopped. It printed the lines below.
+
+.. code-block:: text
+
+   full bank: design +test=directed_e: pass
+   directed_e: bank 0 most entries at once 23 of 24   (same for banks 1, 2, 3)
+   full bank: rows +test=directed_e: assertion fired
+   [34000] %Error: viq_issue_bank.sv:188: Assertion failed in viq_tb.dut.u_bank0: bank 0: allocation into a full bank
+   full bank: slots +test=directed_e: stopped by the bench, not by the assertion
+   BENCH FAIL cycle 28: MISMATCH port disp_ready expected 'h0 actual 'h1
+   FULL BANK TEST PASS
+
+The copy with the loosened slot term never reaches the assertion. The
+testbench compares ``disp_ready`` with its reference model in every
+cycle and ends the run at the first mismatch, which comes long before a
+bank fills, in cycle 28 of directed_e, 157 of directed_c, 52 of deep
+seed 1 and 1,135 of random seed 1. The workload run passes, because the
+slot term never binds there. Keeping no free slot (two fewer) stops
+directed_e at the same cycle. The assertion is thus shown firing only on
+the row-short copy, where the credit rule allows one entry more than the
+bank holds. On that copy directed_c and deep seed 1 reach it as well.
+
+The test was seen to fail on bad inputs. Given the workload run alone,
+where no bank fills, it ended with "FULL BANK TEST FAIL: the assertion
+never fired on the row-short copy". On a copy of the project whose slot
+term no longer matched the replacement text, and on one with a syntax
+error in the RTL, it stopped before any run with exit status 1.
+
+The unit testbench of the bank drops the free count and checks the number
+of valid entries against its model in every cycle, fills all 23 rows
+behind one tag and issues them oldest first, and requires its random run
+to reach 23 entries. It passes with 23 entries at most. On a copy of the
+bank with 22 rows it stops at the assertion, and on a copy that keeps
+killed entries it reports a bank that is not empty.

@@ -84,12 +84,14 @@ max    = 21454
 # --------------------------------------------------------------------------
 
 # Sign-off takes twelve runs of the main bench, so the bank-fill run
-# stands here with the same bench.
+# stands here with the same bench. Seed 10 of the deep run is the lowest
+# seed that catches a lost term of the age pick between rows 6 and 11 of
+# bank 1, which the twelve runs miss.
 [[extra_bench]]
 top      = "viq_tb"
 files    = ["models/fakeregfile_32x46.v", "models/fakeregfile_64x64.v", "models/ICGx2_ASAP7_75t_L.v",
             "tb/viq_ref_model.sv", "tb/viq_tb_if.sv", "tb/viq_bench.sv", "tb/viq_tb.sv"]
-plusargs = ["+test=directed_e"]
+plusargs = ["+test=directed_e", "+test=deep +seed=10"]
 
 # --------------------------------------------------------------------------
 # Scan

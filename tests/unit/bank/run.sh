@@ -10,7 +10,8 @@ depth=${DEPTH:-24}
 out=$root/build/bank/unit_$depth
 
 rm -rf "$out"
-verilator --binary --timing -j 4 -Wno-fatal -Wno-UNUSEDPARAM \
+mkdir -p "$(dirname "$out")"
+verilator --binary --timing -j "${THREADS:-4}" -Wno-fatal -Wno-UNUSEDPARAM \
   -GDEPTH="$depth" --top-module tb_viq_issue_bank --Mdir "$out" \
   "$root/rtl/viq_pkg.sv" \
   "$root/models/fakeregfile_32x46.v" \
@@ -20,5 +21,7 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-UNUSEDPARAM \
   "$root/rtl/viq_issue_bank.sv" \
   "$root/tests/unit/bank/tb_viq_issue_bank.sv" > "$out.log" 2>&1 || { cat "$out.log"; exit 1; }
 
-"$out/Vtb_viq_issue_bank" | tee "$out.run.log"
-grep -q "^PASS tb_viq_issue_bank" "$out.run.log"
+status=0
+"$out/Vtb_viq_issue_bank" > "$out.run.log" 2>&1 || status=$?
+cat "$out.run.log"
+[ "$status" -eq 0 ] && grep -q "^PASS tb_viq_issue_bank" "$out.run.log"

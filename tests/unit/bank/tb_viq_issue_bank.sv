@@ -8,8 +8,8 @@ module tb_viq_issue_bank
   parameter int DEPTH = 24
 );
 
-  localparam int SLOT_W  = $clog2(DEPTH);
-  localparam int COUNT_W = $clog2(DEPTH + 1);
+  localparam int SLOT_W = $clog2(DEPTH);
+  localparam int ROWS   = DEPTH - 1;
 
   // ------------------------------------------------------------------------
   // Bank under test
@@ -25,7 +25,6 @@ module tb_viq_issue_bank
   logic [SLOT_W-1:0]              alloc_slot;
   logic [MASK_W-1:0]              alloc_mask;
   logic [CQ_IDX_W-1:0]            alloc_cq_idx;
-  logic [COUNT_W-1:0]             free_count;
   logic [NUM_VC-1:0]              vc_q_valid;
   logic [NUM_VC-1:0]              vc_q_writes_vd;
   logic [NUM_VC-1:0][VTAG_W-1:0]  vc_q_vd;
@@ -59,7 +58,6 @@ module tb_viq_issue_bank
     .alloc_slot      (alloc_slot),
     .alloc_mask      (alloc_mask),
     .alloc_cq_idx    (alloc_cq_idx),
-    .free_count      (free_count),
     .vc_q_valid      (vc_q_valid),
     .vc_q_writes_vd  (vc_q_writes_vd),
     .vc_q_vd         (vc_q_vd),
@@ -141,9 +139,6 @@ module tb_viq_issue_bank
   // Issue port and state checks, once a cycle after the edge
   task automatic observe();
     int cq;
-    if (free_count != COUNT_W'(DEPTH - $countones(dut.valid_q))) begin
-      fail($sformatf("free_count %0d with %0d valid entries", free_count, $countones(dut.valid_q)));
-    end
     if (iss_valid) begin
       cq = int'(iss_cq_idx);
       issue_count[cq]++;
@@ -214,8 +209,8 @@ module tb_viq_issue_bank
   endtask
 
   task automatic expect_empty();
-    if (free_count != COUNT_W'(DEPTH)) begin
-      fail($sformatf("bank not empty, free_count %0d", free_count));
+    if (dut.valid_q != '0) begin
+      fail($sformatf("bank not empty, %0d valid entries", $countones(dut.valid_q)));
     end
   endtask
 
@@ -260,6 +255,17 @@ module tb_viq_issue_bank
   int                       next_age;
   int                       issued_total;
   int                       killed_total;
+  int                       most_entries;
+
+  // Entries the bank holds, a granted one until the edge after its grant
+  function automatic int model_entries();
+    int count;
+    count = g_valid ? 1 : 0;
+    for (int n = 0; n < 128; n++) begin
+      count += m_live[n] ? 1 : 0;
+    end
+    return count;
+  endfunction
 
   function automatic logic hit_by_kill(input logic [MASK_W-1:0] mask);
     return flush | (kill_valid & (|(mask & kill_mask)));
@@ -329,9 +335,10 @@ module tb_viq_issue_bank
       issue_enable  = 1'b1;
     end
 
-    // Allocation as dispatch sends it: filtered for kill and flush, resolved
+    // Allocation as dispatch sends it: filtered for kill and flush, resolved,
+    // and never into a full bank, which the credit rule rules out
     free_slots = DEPTH - $countones(slot_busy);
-    if (!drain && free_count != 0 && free_slots != 0 && $urandom_range(0, 99) < 55) begin
+    if (!drain && model_entries() < ROWS && free_slots != 0 && $urandom_range(0, 99) < 55) begin
       slot = $urandom_range(0, DEPTH - 1);
       while (slot_busy[slot]) begin
         slot = (slot + 1) % DEPTH;
@@ -425,12 +432,12 @@ module tb_viq_issue_bank
 
   task automatic model_check();
     int in_bank;
-    in_bank = g_valid ? 1 : 0;
-    for (int n = 0; n < 128; n++) begin
-      in_bank += m_live[n] ? 1 : 0;
+    in_bank = model_entries();
+    if ($countones(dut.valid_q) != in_bank) begin
+      fail($sformatf("%0d valid entries, model holds %0d", $countones(dut.valid_q), in_bank));
     end
-    if (free_count != COUNT_W'(DEPTH - in_bank)) begin
-      fail($sformatf("free_count %0d, model holds %0d entries", free_count, in_bank));
+    if (in_bank > most_entries) begin
+      most_entries = in_bank;
     end
     if (iss_valid !== i_valid) begin
       fail($sformatf("iss_valid %b, model expects %b", iss_valid, i_valid));
@@ -454,6 +461,7 @@ module tb_viq_issue_bank
     next_age     = 0;
     issued_total = 0;
     killed_total = 0;
+    most_entries = 0;
     for (int n = 0; n < cycles + drain_cycles; n++) begin
       random_inputs(n >= cycles);
       settle();
@@ -463,7 +471,11 @@ module tb_viq_issue_bank
     end
     issue_enable = 1'b1;
     expect_empty();
-    $display("random run: %0d cycles, %0d issued, %0d removed", cycles + drain_cycles, issued_total, killed_total);
+    if (most_entries != ROWS) begin
+      fail($sformatf("random run filled %0d of %0d rows", most_entries, ROWS));
+    end
+    $display("random run: %0d cycles, %0d issued, %0d removed, most entries %0d of %0d", cycles + drain_cycles,
+             issued_total, killed_total, most_entries, ROWS);
   endtask
 
   // ------------------------------------------------------------------------
@@ -668,6 +680,25 @@ module tb_viq_issue_bank
     steps(10);
     if (gclk_edges != edges) begin
       fail("gated clock runs after the last issue");
+    end
+    expect_empty();
+
+    // Every row filled behind one tag, then issued oldest first
+    for (int n = 0; n < ROWS; n++) begin
+      allocate(40 + n, 90, 3'b110, 1'b1, 6'b0);
+      step();
+    end
+    if (dut.valid_q != {ROWS{1'b1}}) begin
+      fail($sformatf("%0d of %0d rows valid after a full fill", $countones(dut.valid_q), ROWS));
+    end
+    if (dut.cq_idx_q[ROWS - 1] != CQ_IDX_W'(40 + ROWS - 1)) begin
+      fail("last row not filled by the last allocation");
+    end
+    wake(1, 90);
+    start = cycle;
+    steps(ROWS + 6);
+    for (int n = 0; n < ROWS; n++) begin
+      expect_issue(40 + n, start + 3 + n);
     end
     expect_empty();
 
