@@ -812,6 +812,31 @@ Vector unit completes killed       15,782,801  38 s   micro-op retired before co
 Branch bit reused in one cycle     3,576,438   9 s    removed micro-op issued
 =================================  ==========  =====  ==================================
 
+For release 1.2 the pipeline model drops the bank's entry term and
+checks the bank bound of section 3.1. With switch ``RELEASE_1_2_BANK``
+it runs at three slots, two bank rows and four commit-queue entries,
+where the bound is tight and the queue term does not hide it, under the
+two-lane slot term. An allocation into a full bank is an error, a run
+that must reach both rows in use (one micro-op allocated at the edge at
+which the other's row is read) stops on that state, and a run with the
+slot term one slot looser stops on the full bank. The replay step of the
+pipeline model, never reached before, is reached from this release on,
+so an earlier run checked no replay. ``make model`` gave the figures
+below.
+
+=================================  ==========  =====  ==================================
+Run                                States      Time   Verdict
+=================================  ==========  =====  ==================================
+Message model                      19,895,970  73 s   no error
+Pipeline model, eleven cycles      55,397,032  176 s  no error
+Bank bound, 3 slots and 2 rows     41,933,198  188 s  no error
+Both rows in use at a row read     140,941     0 s    state reached
+Slot term one slot looser          1,523,662   5 s    allocation into a full bank
+Retire under an open branch        31,073,029  95 s   killed micro-op retired
+Vector unit completes killed       64,623,857  195 s  micro-op retired before completion
+Branch bit reused in one cycle     20,441,467  52 s   removed micro-op issued
+=================================  ==========  =====  ==================================
+
 The three failing readings led to rules of Pearlwort-VIQ interface: an
 entry retires only with an empty branch mask (section 3.6), vector units
 apply kill, resolve and flush to all they hold (section 3.4), and a branch
@@ -819,6 +844,8 @@ bit is reused only from the cycle after its kill or resolve (section 3.4).
 The models also fixed that the writeback after a replay comes from the
 next cycle and that a flush keeps the writeback pin registers. They leave
 out liveness, which did not finish within five minutes, and they are cut
-to one bank, one scalar tag, one branch bit and two commit-queue entries,
-with the pipeline model bounded at ten link cycles. Rows R15 to R18 of
+to one bank, one scalar tag and one branch bit, with two commit-queue
+entries (four for the bank bound, whose lane 1 stays idle) and the
+pipeline model bounded at eleven link cycles (the bank bound at nine).
+Rows R15 to R18 of
 Pearlwort-VIQ design review hold the faults.

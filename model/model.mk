@@ -8,24 +8,25 @@ MODEL_TIMEOUT = 300
 RUMUR         ?= rumur
 MODEL_CC      ?= cc
 
-.PHONY: model model-link model-pipe model-counterexamples
+.PHONY: model model-link model-pipe model-bank model-counterexamples
 
-model: model-link model-pipe model-counterexamples
+model: model-link model-pipe model-bank model-counterexamples
 
 # --------------------------------------------------------------------------
 # Model run
 # --------------------------------------------------------------------------
 
-# $(call run_model,NAME,SOURCE,SWITCH,EXPECT,BOUND) runs SOURCE with SWITCH
-# set to true (none for the base run). With EXPECT empty the run must report
-# no error, else it must stop on the assertion EXPECT. A time-out is a
-# failure. The liveness property is removed because its proof pass alone
-# runs past the time limit, and BOUND limits the depth in rule firings.
+# $(call run_model,NAME,SOURCE,SWITCHES,EXPECT,BOUND) runs SOURCE with each of
+# SWITCHES set to true (none for the base run). With EXPECT empty the run
+# must report no error, else it must stop on the assertion or invariant
+# EXPECT. A time-out is a failure. The liveness property is removed because
+# its proof pass alone runs past the time limit, and BOUND limits the depth
+# in rule firings.
 define run_model
 	@mkdir -p $(MODEL_DIR)
-	sed -e '$(if $(3),s/^\(  *$(3) *:\) false;/\1 true;/)' -e '/^liveness/,/;$$/d' \
-	  $(2) > $(MODEL_DIR)/$(1).m
-	$(if $(3),grep -q '^ *$(3) *: true;' $(MODEL_DIR)/$(1).m)
+	sed $(foreach switch,$(3),-e 's/^\(  *$(switch) *:\) false;/\1 true;/') \
+	  -e '/^liveness/,/;$$/d' $(2) > $(MODEL_DIR)/$(1).m
+	$(foreach switch,$(3),grep -q '^ *$(switch) *: true;' $(MODEL_DIR)/$(1).m &&) :
 	$(RUMUR) --threads $(MODEL_THREADS) --deadlock-detection off --max-errors 1 \
 	  --colour off $(if $(5),--bound $(5)) --output $(MODEL_DIR)/$(1).c $(MODEL_DIR)/$(1).m
 	$(MODEL_CC) -O2 -mcx16 -o $(MODEL_DIR)/$(1) $(MODEL_DIR)/$(1).c -lpthread
@@ -39,11 +40,19 @@ endef
 model-link:
 	$(call run_model,viq_link,model/viq_link.m,,)
 
-# Ten link cycles of eleven input steps each from reset.
-PIPE_BOUND = 110
+# Eleven link cycles of eleven steps each from reset.
+PIPE_BOUND = 121
 
 model-pipe:
 	$(call run_model,viq_pipe,model/viq_pipe.m,,,$(PIPE_BOUND))
+
+# Release 1.2 bank of SLOTS - 1 rows, nine link cycles of eleven steps
+# each from reset and one step of the tenth.
+BANK_BOUND = 100
+
+model-bank:
+	$(call run_model,viq_bank,model/viq_pipe.m,RELEASE_1_2_BANK,,$(BANK_BOUND))
+	$(call run_model,bank_full_at_read,model/viq_pipe.m,RELEASE_1_2_BANK FULL_BANK_AT_READ,bank never full at a row read,$(BANK_BOUND))
 
 # --------------------------------------------------------------------------
 # Counterexamples
@@ -54,3 +63,4 @@ model-counterexamples:
 	$(call run_model,pipe_retire_under_branch,model/viq_pipe.m,RETIRE_UNDER_BRANCH,killed micro-op retired,$(PIPE_BOUND))
 	$(call run_model,pipe_unit_completes_killed,model/viq_pipe.m,VECTOR_UNIT_COMPLETES_KILLED,retired before completion,$(PIPE_BOUND))
 	$(call run_model,pipe_branch_reuse,model/viq_pipe.m,BRANCH_REUSE_SAME_CYCLE,removed micro-op issued,$(PIPE_BOUND))
+	$(call run_model,bank_slot_term_one_short,model/viq_pipe.m,RELEASE_1_2_BANK SLOT_TERM_ONE_SHORT,no allocation into a full bank,$(BANK_BOUND))

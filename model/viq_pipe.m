@@ -2,13 +2,15 @@
 -- viq_pipe.m : cycle model of the scalar link pipeline
 -- ============================================================================
 
--- One bank, one dispatch lane, two slots, two bank entries, one writeback
--- port, one scalar tag (and micro-ops with a value), one branch bit, two
--- commit-queue entries and one completion bus. Vector sources, configuration
--- packets, exceptions, the second lane and the second writeback port are
--- not modelled, and disp_ready uses the one-lane form of the credit check
--- (F - A - R >= 1, E - A - R >= 1, Q - N - R >= 1). The full state space
--- does not finish in five minutes, so make runs ten cycles from reset.
+-- One bank, one dispatch lane, one writeback port, one scalar tag (and
+-- micro-ops with a value), one branch bit and one completion bus. Vector
+-- sources, configuration packets, exceptions, the second lane and the second
+-- writeback port are not modelled, and disp_ready has no entry term. The base
+-- sizes take the one-lane form of the credit check (F - A - R >= 1,
+-- Q - N - R >= 1) with a bank row per slot. RELEASE_1_2_BANK gives the bank
+-- of SLOTS - 1 rows under the two-lane form (F - A - 2R >= 2,
+-- Q - N - 2R >= 2) with lane 1 idle. The full state space does not finish
+-- in five minutes, so make bounds the depth of every run.
 
 -- ============================================================================
 -- Switches
@@ -21,18 +23,28 @@ const
   BRANCH_REUSE_SAME_CYCLE      : false;
   REWRITE_IN_REPLAY_CYCLE      : false;
   FLUSH_CLEARS_WRITEBACKS      : false;
+  SLOT_TERM_ONE_SHORT          : false;
+
+-- Release 1.2 bank sizes and credit form
+const
+  RELEASE_1_2_BANK : false;
+
+-- Set to true, the invariant of that name must fail when its state is reached.
+const
+  FULL_BANK_AT_READ : false;
 
 -- ============================================================================
 -- Sizes and types
 -- ============================================================================
 
 const
-  SLOTS    : 2;
-  ENTRIES  : 2;
+  SLOTS    : RELEASE_1_2_BANK ? 3 : 2;
+  ENTRIES  : RELEASE_1_2_BANK ? SLOTS - 1 : SLOTS;
+  LANES    : RELEASE_1_2_BANK ? 2 : 1;
   TAGS     : 1;
   BITS     : 1;
-  QUEUE    : 2;
-  IDS      : 3;
+  QUEUE    : RELEASE_1_2_BANK ? 4 : 2;
+  IDS      : QUEUE + 1;
   PORTS    : 1;
   INFLIGHT : 2;
   DIRECT   : 2;
@@ -242,6 +254,12 @@ begin
   return n;
 end;
 
+-- The dispatch pin register is allocated at the next edge.
+function allocating() : boolean;
+begin
+  return pin_disp.valid & !pin_flush & !overlap(pin_disp.mask, pin_kill);
+end;
+
 function queue_position(i : queue_t) : count_t;
 begin
   return (i + QUEUE - head) % QUEUE;
@@ -434,7 +452,7 @@ ruleset d : 0..TAGS+1 do
       end;
       next_id := (next_id + 1) % IDS;
     end;
-    phase := PhaseWriteback0;
+    phase := PhaseReplay;
   end;
 end;
 
@@ -509,9 +527,13 @@ end;
 -- Vector unit
 -- ============================================================================
 
+-- With RELEASE_1_2_BANK more micro-ops can issue than the unit has places,
+-- so a full unit completes one in that cycle.
 ruleset u : 0..INFLIGHT do
   rule "complete"
-    phase = PhaseComplete & (u = INFLIGHT | unit[u].valid)
+    phase = PhaseComplete &
+    ((u = INFLIGHT & !(RELEASE_1_2_BANK & forall v : unit_t do unit[v].valid end)) |
+     (u < INFLIGHT & unit[u].valid))
   ==>
   begin
     if u < INFLIGHT then
@@ -544,7 +566,6 @@ ruleset pick : slot_t do
     grant_entry   : entry_t;
     granted       : boolean;
     free_slots    : 0..SLOTS;
-    free_entries  : 0..ENTRIES;
     free_queue    : count_t;
     retired       : 0..2;
     new_entry     : entry_t;
@@ -559,7 +580,6 @@ ruleset pick : slot_t do
 
     -- credit for the next cycle, from this cycle's state
     free_slots := slot_free_count();
-    free_entries := entry_free_count();
     free_queue := QUEUE - count;
 
     -- issue port during this cycle
@@ -780,10 +800,9 @@ ruleset pick : slot_t do
     end;
 
     -- allocation of the dispatch pin register
-    allocate := pin_disp.valid & !pin_flush & !overlap(pin_disp.mask, pin_kill);
+    allocate := allocating();
     if allocate then
       assert slot[pick].state = SlotFree "no free slot at allocation";
-      assert free_entries > 0 "no free entry at allocation";
       assert free_queue > 0 "no free commit-queue entry at allocation";
       new_entry := 0;
       for e : entry_t do
@@ -836,10 +855,10 @@ ruleset pick : slot_t do
       end;
     end;
 
-    -- credit check for the next cycle
-    ready := free_slots - (pin_disp.valid ? 1 : 0) - (ready ? 1 : 0) >= 1 &
-             free_entries - (pin_disp.valid ? 1 : 0) - (ready ? 1 : 0) >= 1 &
-             free_queue - (pin_disp.valid ? 1 : 0) - (ready ? 1 : 0) >= 1;
+    -- credit check for the next cycle, summed to stay unsigned
+    ready := free_slots + (SLOT_TERM_ONE_SHORT ? 1 : 0) >=
+               (pin_disp.valid ? 1 : 0) + (ready ? LANES : 0) + LANES &
+             free_queue >= (pin_disp.valid ? 1 : 0) + (ready ? LANES : 0) + LANES;
 
     -- stages move on
     grant := next_grant;
@@ -974,6 +993,15 @@ invariant "one commit-queue entry per micro-op"
     (i != j & queue_position(i) < count & queue_position(j) < count) ->
       queue[i].id != queue[j].id
   end end;
+
+-- Rows freed at this edge are not taken until the next.
+invariant "no allocation into a full bank"
+  allocating() -> entry_free_count() > 0;
+
+invariant "bank never full at a row read"
+  FULL_BANK_AT_READ ->
+    !(allocating() & entry_free_count() = 1 &
+      exists e : entry_t do entry[e].valid & entry[e].granted end);
 
 liveness "every micro-op drains"
   forall id : id_t do uop[id].state = UopFree end;
