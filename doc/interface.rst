@@ -351,6 +351,14 @@ Bits of the write data that a register does not hold are ignored and
 read back as zero. A grant at the edge of a CTRL write still uses the old
 value. A read of another address returns zero, and a write to it is
 ignored.
+
+A CTRL write is a lane like any other and transfers only on
+``disp_ready``. While a bank is disabled, its micro-ops and those that
+wait on their vector results cannot issue and keep their slots. The
+scalar core must keep such micro-ops to DEPTH − 2 slots at most until it
+has sent the write that enables the bank again. With more, the slot term
+of section 3.1 keeps ``disp_ready`` low, the enabling write can never
+transfer, and only a flush or a reset frees the block.
 A configuration packet with a non-empty branch mask is not applied. It
 takes a commit-queue entry with an empty mask and retires with its
 exception flag set and a zero word, unless a kill of its mask is

@@ -283,7 +283,31 @@ still catches 27 of 30, which is the figure that binds at a release.
 Seeds 18, 24 and 30 of the deep run fail on release 1.2 and equally on
 release 1.1, at the same cycles (3,503, 875 and 4,496), with "no issue
 and no retire for 400 cycles". None of them is among the runs of
-sign-off. Their cause is not yet known and is an open point.
+sign-off. A copy of the testbench under ``build/`` printed the design's
+credit and bank state at each stall. In each, CTRL holds one bank
+disabled, and 23 micro-ops that cannot be granted hold 23 slots: all in
+that bank, but for seed 24, where 21 are in bank 1 and two in banks 2
+and 3 wait on vector results from bank 1. Their masks are empty, each has
+its scalar operand and the vector units hold nothing. One slot is free,
+so the slot term of the credit rule keeps ``disp_ready`` low, and the
+CTRL write that would enable the bank again waits in the testbench's
+queue behind more micro-ops for the same bank. It can never transfer,
+and only a flush ends that state. The design follows Pearlwort-VIQ
+interface, sections 2.2, 3.1, 3.5 and 3.7, in every cycle, and the
+reference model agrees with it.
+
+The stall comes from the testbench. Its deep sequence disables a bank
+when 23 slots are free and then sends it up to 21 micro-ops, without
+counting those already queued ahead of the write or the consumers of the
+bank's results in other banks. Seeds 4, 5, 6, 20, 23 and 32 of 1 to 40
+reach the same state and pass because a random flush follows within 400
+cycles. The testbench is locked for this release, so the deep run keeps
+this limitation as a listed miss. A copy that ends the disable sequence
+once held slots and queued micro-ops reach DEPTH − 4 passed seeds 1 to
+40, with seeds 1, 2 and 10 unchanged; it was run only as a copy. The
+interface now states the rule that the scalar core must keep
+(Pearlwort-VIQ interface, section 3.7): micro-ops that cannot issue hold
+at most DEPTH − 2 slots until the enabling write has been sent.
 
 6.4 Full-bank assertion
 -----------------------
