@@ -85,9 +85,11 @@ ci: ci-signoff place equiv early check-floorplan check-sources test-check-source
 # Testbench checks
 # --------------------------------------------------------------------------
 
-# The banks have no entry term. Their full-bank assertion must fire on a
-# copy with one row fewer than the credit rule allows, and a copy with a
-# looser slot term must be stopped by the testbench.
+# The banks have no entry term. Their full-bank assertion must fire under
+# the testbench on a copy with one row fewer than the credit rule allows,
+# and under the harness of tests/full_bank on a copy with a looser slot
+# term, which the testbench stops at its disp_ready compare. The harness
+# must fill bank 0 of the design to 23 entries.
 test-full-bank:
 	THREADS=$(THREADS) tests/cases/full_bank_loosened.sh
 

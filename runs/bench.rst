@@ -315,10 +315,14 @@ at most DEPTH − 2 slots until the enabling write has been sent.
 ``make test-full-bank`` builds the locked testbench in Verilator three
 times, on copies of the RTL: the design unchanged, the slot term keeping
 one free slot instead of two, and each bank one row short (DEPTH − 2
-rows). It runs directed_e on each. Every edit is a checked replacement
+rows). It runs directed_e on each. It also builds the test's own harness
+(``tests/full_bank/full_bank_tb.sv``) on the unchanged design and on the
+copy with the loosened slot term. Every edit is a checked replacement
 that fails when its text is missing, and a failed build fails the test.
-The test passes when the design passes, the row-short copy stops at the
-assertion, and the loosened copy is stopped. It printed the lines below.
+The test passes when the design passes the testbench, the harness finds
+23 entries in bank 0 of the design, the row-short copy stops at the
+assertion under the testbench, and the loosened copy stops at the
+assertion under the harness. It printed the lines below.
 
 .. code-block:: text
 
@@ -328,23 +332,60 @@ assertion, and the loosened copy is stopped. It printed the lines below.
    [34000] %Error: viq_issue_bank.sv:188: Assertion failed in viq_tb.dut.u_bank0: bank 0: allocation into a full bank
    full bank: slots +test=directed_e: stopped by the bench, not by the assertion
    BENCH FAIL cycle 28: MISMATCH port disp_ready expected 'h0 actual 'h1
+   full bank: harness on design: pass
+   bank 0 most entries at once 23 of 23 rows, 23 micro-ops sent, 0 issued
+   full bank: harness on slots: assertion fired
+   [315] %Error: viq_issue_bank.sv:188: Assertion failed in full_bank_tb.dut.u_bank0: bank 0: allocation into a full bank
    FULL BANK TEST PASS
 
-The copy with the loosened slot term never reaches the assertion. The
-testbench compares ``disp_ready`` with its reference model in every
-cycle and ends the run at the first mismatch, which comes long before a
-bank fills, in cycle 28 of directed_e, 157 of directed_c, 52 of deep
-seed 1 and 1,135 of random seed 1. The workload run passes, because the
-slot term never binds there. Keeping no free slot (two fewer) stops
-directed_e at the same cycle. The assertion is thus shown firing only on
-the row-short copy, where the credit rule allows one entry more than the
-bank holds. On that copy directed_c and deep seed 1 reach it as well.
+The locked testbench cannot show the assertion on the copy with the
+loosened slot term. It compares ``disp_ready`` with its reference model
+in every cycle and ends the run at the first mismatch, which comes long
+before a bank fills, in cycle 28 of directed_e, 157 of directed_c, 52 of
+deep seed 1 and 1,135 of random seed 1. The workload run passes, because
+the slot term never binds there. Keeping no free slot (two fewer) stops
+directed_e at the same cycle.
+
+The harness drives the block through its ports alone and has no model of
+``disp_ready``. After reset it sends one micro-op to bank 0 in every cycle
+in which ``disp_ready`` is high, on lane 0 and lane 1 in turn, so the
+other lane is idle. Each micro-op carries a scalar tag that is never
+written back. The writeback, cancel and completion inputs stay idle and
+CTRL keeps its reset value, so no micro-op is granted and every one keeps
+its slot and its row. Bank 0 then fills as fast as the slot term allows.
+After 200 cycles the harness reads the valid bits of bank 0
+(``dut.u_bank0.valid_q``) and requires 23 rows in use, 23 micro-ops sent,
+none issued and ``disp_ready`` low. On the design the rule stops the link
+at 23 micro-ops. On the loosened copy it lets a 24th through, and its
+allocation stops the run at the assertion (the time is in the harness's
+default unit of 1 ps, with a 10 ps clock).
+
+The harness covers only the fill in which no entry leaves the bank. The
+bound is tight in general on the edge at which one micro-op is granted
+while another is allocated, because the granted entry keeps its row for
+one edge after its slot is free (Pearlwort-VIQ specification, section
+3.1). The harness does not reach that edge. The fill behind waiting tags
+is enough to show the assertion firing, and the granted-while-allocated
+edge is left to the argument of the specification and to the model
+check of the bank bound (Pearlwort-VIQ design review, R33).
 
 The test was seen to fail on bad inputs. Given the workload run alone,
 where no bank fills, it ended with "FULL BANK TEST FAIL: the assertion
 never fired on the row-short copy". On a copy of the project whose slot
 term no longer matched the replacement text, and on one with a syntax
-error in the RTL, it stopped before any run with exit status 1.
+error in the RTL, it stopped before any run with exit status 1. The
+harness checks failed as listed below.
+
+=======================================================  ==============================================================
+Bad input                                                Result
+=======================================================  ==============================================================
+Slot term keeping three free slots (``KEEP_SLOTS=3``)    Bank 0 of that copy at 22 entries, "harness on slots: FAIL, no
+                                                         assertion", "FULL BANK TEST FAIL", exit status 1
+Harness cut to 20 cycles                                 Bank 0 of the design at 17 entries, "harness on design: FAIL",
+                                                         "FULL BANK TEST FAIL", exit status 1
+Syntax error in the harness                              "full bank: harness build of design failed", exit status 1
+Slot term not matching the replacement text              Stopped before any build, exit status 1
+=======================================================  ==============================================================
 
 The unit testbench of the bank drops the free count and checks the number
 of valid entries against its model in every cycle, fills all 23 rows

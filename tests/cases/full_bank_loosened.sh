@@ -81,6 +81,31 @@ for variant in "${variants[@]}"; do
 done
 
 # --------------------------------------------------------------------------
+# Harness builds
+# --------------------------------------------------------------------------
+
+# The harness sends only while disp_ready is high and never compares it with
+# a model, so it reaches a full bank on the copy with the loosened slot term.
+harness=tests/full_bank/full_bank_tb.sv
+harness_variants=(design slots)
+
+if [[ ! -f $harness ]]; then
+  echo "full bank: $harness not found" >&2
+  exit 1
+fi
+
+for variant in "${harness_variants[@]}"; do
+  grep -v '^tb/' "$out/$variant/files.f" > "$out/$variant/harness.f"
+  echo "$harness" >> "$out/$variant/harness.f"
+  if ! verilator --binary --timing -Wno-fatal --top-module full_bank_tb -f "$out/$variant/harness.f" \
+         --Mdir "$out/$variant/harness" -o full_bank_tb -j "$threads" > "$out/$variant/harness_build.log" 2>&1; then
+    grep -A4 '%Error' "$out/$variant/harness_build.log" || tail -n 20 "$out/$variant/harness_build.log"
+    echo "full bank: harness build of $variant failed" >&2
+    exit 1
+  fi
+done
+
+# --------------------------------------------------------------------------
 # Runs
 # --------------------------------------------------------------------------
 
@@ -100,14 +125,22 @@ for variant in "${variants[@]}"; do
   done
 done
 
+# The harness ends by itself within a few hundred cycles.
+for variant in "${harness_variants[@]}"; do
+  log=$out/$variant/harness.log
+  status=0
+  timeout 300 "$out/$variant/harness/full_bank_tb" > "$log" 2>&1 || status=$?
+  echo "$status" > "$log.status"
+done
+
 # --------------------------------------------------------------------------
 # Verdicts
 # --------------------------------------------------------------------------
 
 # The design passes every run, and the row-short copy stops at the
 # assertion in some run. The bench compares disp_ready with its reference
-# model in every cycle, so the copy with the loosened slot term is expected
-# to stop at that compare, before any bank fills, in some run.
+# model in every cycle, so it stops the copy with the loosened slot term at
+# that compare, before any bank fills. The harness below covers that copy.
 failed=0
 fired=0
 stopped=0
@@ -153,6 +186,29 @@ for args in "${runs[@]}"; do
     failed=1
   fi
 done
+
+# The design must fill bank 0 to DEPTH - 1 = 23 entries, and the copy with
+# the loosened slot term must stop at the assertion.
+log=$out/design/harness.log
+if [[ $(cat "$log.status") -eq 0 && $(last_line "$log") == "FULL BANK HARNESS PASS" ]] \
+   && grep -q '^bank 0 most entries at once 23 of 23 rows' "$log" && ! grep -q "$message" "$log"; then
+  echo "full bank: harness on design: pass"
+  grep -h 'most entries at once' "$log"
+else
+  echo "full bank: harness on design: FAIL ($log)"
+  grep -e 'most entries at once' -e 'HARNESS FAIL' "$log" || tail -n 3 "$log"
+  failed=1
+fi
+
+log=$out/slots/harness.log
+if grep -q "$message" "$log" && [[ $(cat "$log.status") -ne 0 ]] && ! grep -q 'FULL BANK HARNESS' "$log"; then
+  echo "full bank: harness on slots: assertion fired"
+  grep -m 1 "$message" "$log"
+else
+  echo "full bank: harness on slots: FAIL, no assertion ($log)"
+  grep -e 'most entries at once' -e 'HARNESS FAIL' "$log" || tail -n 3 "$log"
+  failed=1
+fi
 
 if [[ $failed -ne 0 ]]; then
   echo "FULL BANK TEST FAIL"
