@@ -326,9 +326,9 @@ foreach tap $taps {
         if {$leaf_tap($inst) ne $tap} {
             continue
         }
-        set clock_pin [$inst findITerm CLK]
-        $clock_pin connect $spine_net
-        lappend pins [pin_name $clock_pin]
+        set gate_clock [$inst findITerm CLK]
+        $gate_clock connect $spine_net
+        lappend pins [pin_name $gate_clock]
         lassign $leaf_xy($inst) x y
         set sum_x [expr {$sum_x + $x}]
         set sum_y [expr {$sum_y + $y}]

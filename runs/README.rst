@@ -241,3 +241,12 @@ register files, in um2. A dash marks a figure that the run does not give.
      - -
      - 8,283 (synthesized)
      - ``baseline_1_2.rst``
+   * - Trial early11: early clocks on the input pin registers, not adopted
+     - route and ECO
+     - +26.9 (flow)
+     - 0
+     - +9.0 (flow)
+     - -
+     - 0
+     - -
+     - ``early_pins.rst``
