@@ -26,9 +26,9 @@ Item        Value                           Source
 ==========  ==============================  ===========================
 Class       ``BLOCK``, foreign ``viq 0 0``  ``views/viq.lef``
 Origin      (0, 0), the southwest corner    ``views/viq.lef``
-Die         121.392 x 181.440 um            ``views/viq.lef``
-Die area    22,025 um2                      ``views/viq.lef``
-Core        117.072 x 177.120 um            build/pnr/floorplan.rpt
+Die         119.664 x 179.280 um            ``views/viq.lef``
+Die area    21,453 um2                      ``views/viq.lef``
+Core        115.344 x 174.960 um            build/pnr/floorplan.rpt
 Core start  (2.160, 2.160)                  build/pnr/floorplan.rpt
 ==========  ==============================  ===========================
 
@@ -46,32 +46,32 @@ edge.
 =====  =====  ======================================  =====  =======  =======
 Side   Layer  Group                                   Pins   First    Last
 =====  =====  ======================================  =====  =======  =======
-West   M4     ``disp_l0_*``                           190    2.124    42.444
-West   M4     ``disp_l1_*``                           190    42.684   83.052
-West   M4     ``disp_ready``                          1      83.244   83.244
-West   M4     ``wb_p0_*``                             73     83.484   98.844
-West   M4     ``wb_p1_*``                             73     99.036   114.444
-West   M4     ``wb_p2_*``                             73     114.636  129.996
-West   M4     ``wb_p3_*``                             73     130.236  145.596
-West   M4     ``cancel_*``                            24     145.788  150.732
-West   M4     ``cmt_l0_*``                            67     150.924  165.036
-West   M4     ``cmt_l1_*``                            67     165.228  179.340
-East   M4     ``iss_b0_*``                            170    2.124    46.332
-East   M4     ``iss_b1_*``                            170    46.572   84.588
-East   M4     ``vc_c0_*``                             17     84.828   88.620
-East   M4     ``vc_c1_*``                             17     88.860   92.604
-East   M4     ``vc_c2_*``                             17     92.844   96.588
-East   M4     ``iss_b2_*``                            170    96.828   134.892
-East   M4     ``iss_b3_*``                            170    135.132  179.292
+West   M4     ``disp_l0_*``                           190    2.124    41.964
+West   M4     ``disp_l1_*``                           190    42.204   82.044
+West   M4     ``disp_ready``                          1      82.236   82.236
+West   M4     ``wb_p0_*``                             73     82.476   97.644
+West   M4     ``wb_p1_*``                             73     97.884   113.052
+West   M4     ``wb_p2_*``                             73     113.244  128.460
+West   M4     ``wb_p3_*``                             73     128.652  143.868
+West   M4     ``cancel_*``                            24     144.060  148.908
+West   M4     ``cmt_l0_*``                            67     149.100  163.020
+West   M4     ``cmt_l1_*``                            67     163.260  177.180
+East   M4     ``iss_b0_*``                            170    2.124    45.756
+East   M4     ``iss_b1_*``                            170    45.996   83.532
+East   M4     ``vc_c0_*``                             17     83.772   87.516
+East   M4     ``vc_c1_*``                             17     87.756   91.500
+East   M4     ``vc_c2_*``                             17     91.740   95.532
+East   M4     ``iss_b2_*``                            170    95.772   133.260
+East   M4     ``iss_b3_*``                            170    133.500  177.132
 South  M5     ``clk``                                 1      3.180    3.180
-South  M5     ``scan_in[7:0]``, ``scan_out[7:0]``     16     3.996    58.860
-South  M5     ``rst_n``                               1      60.396   60.396
-South  M5     ``scan_en``                             1      61.020   61.020
-South  M5     ``scan_in[15:8]``, ``scan_out[15:8]``   16     62.508   117.420
+South  M5     ``scan_in[7:0]``, ``scan_out[7:0]``     16     3.948    58.044
+South  M5     ``rst_n``                               1      59.532   59.532
+South  M5     ``scan_en``                             1      60.156   60.156
+South  M5     ``scan_in[15:8]``, ``scan_out[15:8]``   16     61.644   115.692
 =====  =====  ======================================  =====  =======  =======
 
-On the south edge each ``scan_in[n]`` lies 3.6 um west of its
-``scan_out[n]``, and the pairs repeat about every 7.3 um. On the west and
+On the south edge each ``scan_in[n]`` lies 3.6 to 3.648 um west of its
+``scan_out[n]``, and the pairs repeat about every 7.2 um. On the west and
 east edges the pin pitch is 0.192 to 0.288 um.
 
 Within a group the fields come in the order below, and the bits of a bus
@@ -94,7 +94,7 @@ Group           Fields, from south to north
 ===================
 
 The block takes VDD and VSS from a 2 x 3 array of bumps at 50 um pitch
-with 16 um pads, centred on the die at (60.696, 90.720), with the two nets
+with 16 um pads, centred on the die at (59.832, 89.640), with the two nets
 alternating in both directions (``flow/settings.tcl``). The bumps are
 listed below from the feed points that the layout flow writes
 (build/pnr/viq.sources.toml), which the LEF repeats.
@@ -102,16 +102,19 @@ listed below from the feed points that the layout flow writes
 =====  ==================  =========================  ===========
 Net    Bump centre         M9 straps under the pad    Feed points
 =====  ==================  =========================  ===========
-VDD    (35.696, 40.720)    x 33.16, 39.16             6
-VSS    (35.696, 90.720)    x 30.16, 36.16, 42.16      9
-VDD    (35.696, 140.720)   x 33.16, 39.16             6
-VSS    (85.696, 40.720)    x 78.16, 84.16, 90.16      9
-VDD    (85.696, 90.720)    x 81.16, 87.16, 93.16      9
-VSS    (85.696, 140.720)   x 78.16, 84.16, 90.16      9
+VDD    (34.832, 39.640)    x 32.296, 38.296           6
+VSS    (34.832, 89.640)    x 29.296, 35.296, 41.296   9
+VDD    (34.832, 139.640)   x 32.296, 38.296           6
+VSS    (84.832, 39.640)    x 77.296, 83.296, 89.296   9
+VDD    (84.832, 89.640)    x 80.296, 86.296, 92.296   9
+VSS    (84.832, 139.640)   x 77.296, 83.296, 89.296   9
 =====  ==================  =========================  ===========
 
 Each strap under a pad has three feed points, at the bump's y and
-5.333 um to either side, 21 for VDD and 27 for VSS. The LEF gives each
+5.333 um to either side, 21 for VDD and 27 for VSS. The straps are placed
+from the bump centres, so every bump has its straps at the same offsets
+from its centre as in release 1.1, two under each west VDD bump and three
+under every other bump. The LEF gives each
 bump's feed points as 2 x 2 um squares in a ``PORT CLASS BUMP`` of its
 net. Every bump of the chip must land on all the M9 straps of its own net
 under its pad, because sign-off holds the supply at exactly these points
@@ -122,14 +125,14 @@ straps, 2 um wide at a 6 um pitch for each net, as listed below. A VDD
 and a VSS strap alternate every 3 um with 1 um between them, so M8 and M9
 are full over the die. The spans give the strap ends.
 
-=====  ====  ==========  ======  ===================  =================
+=====  ====  ==========  ======  ===================  ==================
 Layer  Net   Direction   Count   Centres (um)         Span (um)
-=====  ====  ==========  ======  ===================  =================
-M9     VDD   vertical    19      x 9.16 to 117.16     y 8.16 to 178.16
-M9     VSS   vertical    19      x 6.16 to 114.16     y 5.16 to 175.16
-M8     VDD   horizontal  29      y 9.16 to 177.16     x 4.78 to 118.73
-M8     VSS   horizontal  29      y 6.16 to 174.16     x 3.89 to 117.83
-=====  ====  ==========  ======  ===================  =================
+=====  ====  ==========  ======  ===================  ==================
+M9     VDD   vertical    19      x 8.296 to 116.296   y 7.080 to 177.080
+M9     VSS   vertical    19      x 5.296 to 113.296   y 4.080 to 174.080
+M8     VDD   horizontal  29      y 8.080 to 176.080   x 4.784 to 117.296
+M8     VSS   horizontal  29      y 5.080 to 173.080   x 3.888 to 115.132
+=====  ====  ==========  ======  ===================  ==================
 
 4. Keep-outs and routing layers
 ===============================
@@ -154,27 +157,30 @@ southwest corner. A trunk runs from there to the core centre and feeds
 six taps (Pearlwort-VIQ specification, section 11). The pin loads the
 chip's tree with 2.43 fF at the slow corner (``views/viq_slow.lib``).
 
-The arrival at the block's 10,475 register and macro clock pins is given
+The arrival at the block's 10,183 register and macro clock pins is given
 below in ps, taken midway between the early and late edge. It comes from
-the flow's timing step on the final layout with extracted parasitics
-(``build/pnr/reports/clock_*.rpt``), and the project's clock report of
-the same ``make signoff`` gives the same figures.
+the flow's timing step on the release 1.2 layout with extracted
+parasitics (``build/pnr/reports/clock_*.rpt``). In release 1.1 the
+project's clock report of the sign-off run gave the same figures as the
+flow.
 
-=======  ======  ===============  ======  ==============  =====
+=======  ======  ===============  ======  ==============  =========
 Corner   Mean    Range            Skew    Port registers  Slew
-=======  ======  ===============  ======  ==============  =====
-slow     287.7   271.5 to 314.6   43.1    11.3            56.4
-typical  220.5   205.6 to 241.3   35.7    9.2             39.3
-fast     182.2   168.1 to 199.1   31.0    9.3             30.7
-Limit            350 (latest)     80      55              60
-=======  ======  ===============  ======  ==============  =====
+=======  ======  ===============  ======  ==============  =========
+slow     291.0   264.4 to 307.2   42.8    13.0            60.1
+typical  224.0   201.7 to 237.9   36.2    13.9            42.2
+fast     185.4   166.1 to 199.8   33.7    14.3            33.3
+Limit            350 (latest)     80      55              60 at TT
+=======  ======  ===============  ======  ==============  =========
 
 The port-register column gives the largest distance of the 1,589 port
 registers from the mean, and the slew is the worst at any clock pin. The
-port budgets of section 6 count from the mean. For them to hold, the
-chip's tree must deliver the edge to ``clk`` earlier than to the chip's
-registers by the mean of the corner (287.7 ps at slow), so that the
-block's port registers and the chip's take the edge together.
+slew limit applies at the typical corner (Pearlwort-VIQ specification,
+section 8.7). At the slow corner the worst clock pin, a register of the
+scalar operand table, sees 60.1 ps. The port budgets of section 6 count from the mean. For them
+to hold, the chip's tree must deliver the edge to ``clk`` earlier than to
+the chip's registers by the mean of the corner (291.0 ps at slow), so
+that the block's port registers and the chip's take the edge together.
 
 6. Port budgets and timing models
 =================================
@@ -233,7 +239,8 @@ Left out as well         Power tables, paths between registers inside the
 No port has its worst path through a register file, so no figure of the
 models rests on the macros' typical-only view. ``make handoff-checks``
 requires every setup, hold and clock-to-output figure of the models to lie
-within 2 ps or 1% of the block's timing.
+within 2 ps or 1% of the block's timing. The models of release 1.2 are
+compared with those of release 1.1 in section 13.
 
 7. Reset
 ========
@@ -278,8 +285,10 @@ Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. Shift uses pin
 (``constraints/viq_shift.sdc``), with ``scan_en`` high. ``scan_en``
 drives the test enable of every clock gate, the bank gates and the 880
 leaf gates, so every gated clock runs in shift. Capture runs in functional mode at the core clock. The
-chain lengths of the final layout (build/pnr/scan_chains.rpt) are listed
-below.
+chains of release 1.2 are stitched by clock leaf after the clock tree. The
+chain lengths below are those of release 1.1's final layout
+(build/pnr/scan_chains.rpt) until the final layout of release 1.2 gives
+its own.
 
 ==========  ===========  ===========
 Chains      Flops each   Flops
@@ -289,7 +298,7 @@ Chains      Flops each   Flops
 All 16                   10,455
 ==========  ===========  ===========
 
-One load takes 654 shift cycles, 6.54 us at 100 MHz.
+One load takes 654 shift cycles, 6.54 us at 100 MHz (release 1.1).
 
 Sign-off holds ``scan_en`` by case analysis, low in func and high in
 shift, and times no path from the pin. ``scan_en`` must therefore be
@@ -304,22 +313,23 @@ layout but not checked by sign-off.
 ========
 
 The power of the workload run (``test=workload``, functional mode,
-typical corner, 3,473.9 ns of activity) is listed below, from the
-sign-off run ``rec2`` of release 1.1 (``runs/signoff.csv``), with release
-1.0's run ``clean`` beside it.
+typical corner, 3,473.9 ns of activity) is listed below. The release 1.2
+figures come from the power check of run ``first12`` on the release 1.2
+layout. Release 1.1's sign-off run ``rec2`` (``runs/signoff.csv``) and
+release 1.0's run ``clean`` are given beside them.
 
-=====================================  ========  ========
-Figure                                 1.1 (mW)  1.0 (mW)
-=====================================  ========  ========
-Total (``power_mw``)                   38.98     44.76
-Clock network (``clock_power_mw``)     5.79      5.87
-Sequential (``sequential_power_mw``)   7.82      13.49
-Combinational                          11.68     11.71
-Macros (``macro_power_mw``), estimate  13.69     13.69
-Internal                               13.29     18.76
-Switching                              11.95     12.31
-Leakage (``leakage_power_mw``)         0.14      0.10
-=====================================  ========  ========
+=====================================  ========  ========  ========
+Figure                                 1.2 (mW)  1.1 (mW)  1.0 (mW)
+=====================================  ========  ========  ========
+Total (``power_mw``)                   38.46     38.98     44.76
+Clock network (``clock_power_mw``)     5.83      5.79      5.87
+Sequential (``sequential_power_mw``)   7.59      7.82      13.49
+Combinational                          11.35     11.68     11.71
+Macros (``macro_power_mw``), estimate  13.69     13.69     13.69
+Internal                               13.08     13.29     18.76
+Switching                              11.71     11.95     12.31
+Leakage (``leakage_power_mw``)         0.07      0.14      0.10
+=====================================  ========  ========  ========
 
 Clock, sequential, combinational and macro power add up to the total.
 The macro row holds the 13.6 mW that sign-off adds for the ten register
@@ -343,23 +353,27 @@ the bumps and the cells inside the block. The drop of the package, the
 bumps and the chip's grid is not part of it and must be budgeted by the
 chip on top of it.
 
-The block's drop is listed below, from the same run ``rec2``
-(``ir_drop_pct`` and ``ir_drop_mv`` of the worst rail, and the drop maps'
-summary for each rail). The column at 1.25 times is scaled, since static drop is linear in
-current.
+The block's drop is listed below, from the IR check of run ``first12``
+on the release 1.2 layout, the same run as the power of section 9. The
+column at 1.25 times is scaled, since static drop is linear in current.
 
-=====  =======  =====  ===========  =======  ==============================
-Rail   Worst    Worst  At 1.25      Mean     Worst place (um)
-       (mV)     (%)    times (%)    (mV)
-=====  =======  =====  ===========  =======  ==============================
-VDD    7.97     1.14   1.42         4.13     bank 0 payload macro at
-                                             (96.19, 13.97)
-VSS    7.93     1.13   1.42         3.56     odd commit-queue macro at
-                                             (9.94, 164.06)
+=====  =======  =====  ===========  ========================================
+Rail   Worst    Worst  At 1.25      Worst place (um)
+       (mV)     (%)    times (%)
+=====  =======  =====  ===========  ========================================
+VDD    10.09    1.44   1.80         ``clock_payload0_217`` at (86.778, 20.79)
+VSS    7.97     1.14   1.42         ``clock_tap_gates_bank112`` at
+                                    (102.222, 70.74)
 Limit  16.8     2.4    3.0
-=====  =======  =====  ===========  =======  ==============================
+=====  =======  =====  ===========  ========================================
 
-The drop maps and tables of the run are delivered with the hand-off
+The VDD drop rose from release 1.1's 7.97 mV (1.14%), and its worst point
+moved from the bank 0 payload macro at (96.19, 13.97) to a cell about
+4.6 um west of the bank 0 payload macros. The VSS drop is
+close to release 1.1's 7.93 mV (1.13%), whose worst point was the odd
+commit-queue macro at (9.94, 164.06). The mean drop of the drop maps'
+summary is 4.13 mV on VDD and 3.56 mV on VSS (release 1.1). The drop maps
+and tables of the final sign-off run are delivered with the hand-off
 (section 11), beside those of the first grid.
 
 11. Hand-off views
@@ -450,3 +464,116 @@ A chip that was timed with the 1.0 models must be timed again with the
 1.1 models, since single ports moved, even though no worst figure grew by
 more than 4.2 ps.
 
+13. Changes from release 1.1
+============================
+
+Release 1.2 recovers area. Each issue bank has 23 rows instead of 24, and
+the core is sized again from the new netlist by the 54% rule
+(Pearlwort-VIQ specification, sections 3.1, 8.1 and 8.2). The scan chains
+are stitched by clock leaf after the clock tree. Functions, ports, fixed
+latencies and throughput are unchanged. What the chip sees of the change
+is listed below.
+
+=====================  ==================================================
+Item                   Change from release 1.1 (commit a49c29d)
+=====================  ==================================================
+Outline and die        Die 119.664 x 179.280 um (21,453 um2) against
+                       121.392 x 181.440 um (22,025 um2), 1.728 um
+                       narrower and 2.160 um lower. Core 115.344 x
+                       174.960 um against 117.072 x 177.120 um, still
+                       starting at (2.160, 2.160).
+Pin positions          Every pin keeps its edge, layer, shape and order
+                       along the edge. West and east pins moved south by
+                       0 to 2.160 um, and east pins also moved 1.728 um
+                       west with the east edge. South pins moved west by
+                       0 to 1.728 um, and ``clk`` stays at 3.180 um. The
+                       move of each group is listed below.
+Bump centres           All six moved by (-0.864, -1.080) um with the die
+                       centre, now (59.832, 89.640), and keep their nets
+                       and 50 um pitch (section 3).
+Feed points            Still 21 for VDD and 27 for VSS, at the same
+                       offsets from their bump, so they moved with it.
+                       The LEF and build/pnr/viq.sources.toml agree.
+Straps                 Still 19 M9 and 29 M8 straps for each net, 2 um
+                       wide at a 6 um pitch, now placed from the bump
+                       centres. M9 straps moved 0.864 um west and M8
+                       straps 1.080 um south, and their ends follow the
+                       new outline (section 3). Every bump has the same
+                       straps under its pad as in release 1.1.
+Keep-outs              ``OBS`` on M1 to M7 still covers the whole die, now
+                       the new outline. The LEF gives no halo and no macro
+                       positions.
+Power at the workload  38.46 mW against 38.98 mW at TT, run ``first12``
+                       (section 9).
+Clock                  Insertion 307.2 ps at SS against 314.6 ps, skew
+                       42.8 ps against 43.1 ps, by the flow's clock
+                       report (section 5).
+Timing models          New arcs from the 1.2 layout in
+                       ``views/viq_*.lib``, listed below. The port
+                       budgets are unchanged.
+IR drop                VDD 10.09 mV (1.44%) against 7.97 mV (1.14%), VSS
+                       7.97 mV (1.14%) against 7.93 mV (1.13%), run
+                       ``first12``, with the worst points moved
+                       (section 10).
+=====================  ==================================================
+
+The move of each pin group from release 1.1, by the centres of its pins,
+is listed below in um. A negative move is south on the west and east
+edges and west on the south edge.
+
+=====  ======================================  ================
+Side   Group                                   Move (um)
+=====  ======================================  ================
+West   ``disp_l0_*``                           -0.528 to 0
+West   ``disp_l1_*``                           -1.008 to -0.480
+West   ``disp_ready``                          -1.008
+West   ``wb_p0_*``                             -1.200 to -0.960
+West   ``wb_p1_*``                             -1.392 to -1.152
+West   ``wb_p2_*``                             -1.584 to -1.344
+West   ``wb_p3_*``                             -1.776 to -1.536
+West   ``cancel_*``                            -1.824 to -1.728
+West   ``cmt_l0_*``                            -2.016 to -1.824
+West   ``cmt_l1_*``                            -2.160 to -1.968
+East   ``iss_b0_*``                            -0.576 to 0
+East   ``iss_b1_*``                            -1.104 to -0.528
+East   ``vc_c0_*``, ``vc_c1_*``, ``vc_c2_*``   -1.104 to -1.056
+East   ``iss_b2_*``                            -1.632 to -1.056
+East   ``iss_b3_*``                            -2.160 to -1.584
+South  ``clk``                                 0
+South  ``scan_in[7:0]``, ``scan_out[7:0]``     -0.816 to -0.048
+South  ``rst_n``, ``scan_en``                  -0.864
+South  ``scan_in[15:8]``, ``scan_out[15:8]``   -1.728 to -0.864
+=====  ======================================  ================
+
+The chip's floorplan must take the new abstract. The die, every pin and
+the bump array moved, so the block's placement, the bump map and the
+routing to the block's pins must be redone, and the chip must be timed
+again with the 1.2 models.
+
+The worst figures of the models of the two releases are listed below in
+ps. They are read from the models themselves, as the largest setup and
+hold constraint over the 764 inputs and the largest late clock-to-output
+delay over the 831 outputs, each the larger of rise and fall, at 20 ps
+slew on ``clk`` and on the input and with 4 fF beyond each output's own
+capacitance, so they are not the view-check figures of section 12. The
+last column gives the range of change of a single port at the same point.
+
+======  ===================  =========  =========  ==========================
+Corner  Figure               1.1        1.2        Change of a port, range
+======  ===================  =========  =========  ==========================
+SS      Setup, input         -29.5      -53.9      -125.3 to +116.5
+SS      Hold, input          252.6      253.4      -94.8 to +105.2
+SS      Clock to output      568.2      618.3      -138.8 to +186.8
+TT      Setup, input         -46.0      -61.5      -80.6 to +68.8
+TT      Hold, input          194.0      195.6      -57.2 to +67.7
+TT      Clock to output      411.5      439.7      -87.4 to +121.6
+FF      Setup, input         -55.3      -67.2      -52.2 to +42.1
+FF      Hold, input          160.5      163.6      -32.1 to +45.0
+FF      Clock to output      320.1      335.7      -58.0 to +82.1
+======  ===================  =========  =========  ==========================
+
+The worst setup figure fell at every corner and the worst hold figure
+grew by 0.8 to 3.1 ps. The worst clock-to-output figure grew by 50.1 ps
+at SS, 28.2 ps at TT and 15.6 ps at FF, and at every corner it is now at
+``iss_b3_scalar[57]`` (in release 1.1 at ``iss_b0_br_mask[5]``). Single
+ports moved by up to 187 ps at SS in either direction.
