@@ -5,15 +5,15 @@ viq,bench_uops_per_kcycle_r8,2000
 viq,bench_window_end_ns,3450
 viq,bench_window_start_ns,117
 viq,bench_writeback_match_pct,99
-viq,cell_area_um2,10374.3
-viq,core_area_um2,20735.8
-viq,die_area_um2,22025.4
+viq,cell_area_um2,9965.37
+viq,core_area_um2,20180.6
+viq,die_area_um2,21453.4
 viq,excepted_endpoints,0
 viq,exceptions,2
-viq,hold_slack_ns,0.008208
+viq,hold_slack_ns,0.008161
 viq,period_ns,1.111
-viq,power_mw,38.9798
-viq,setup_slack_ns,0.056144
-viq,synth_cells,58545
-viq,timed_endpoints,46378
-viq,wire_length_um,619694
+viq,power_mw,38.5035
+viq,setup_slack_ns,0.030113
+viq,synth_cells,56940
+viq,timed_endpoints,45212
+viq,wire_length_um,624054
