@@ -394,8 +394,8 @@ Release 1.2 recovers area. Each bank has DEPTH − 1 rows and the credit
 rule has no entry term, since R24 showed that the last row and that term
 served no function, and the core is sized from the smaller netlist. Rows
 R32 to R34 come from the review of release 1.2's area recovery, made on
-its plan in the same way. The runs that cover them are due by the end of
-the release and are listed below.
+its plan in the same way. They are listed below with the runs that
+cover them.
 
 .. list-table::
    :header-rows: 1
@@ -419,9 +419,11 @@ the release and are listed below.
        VDD bump and under each VSS bump, two under each west VDD bump),
        and the floorplan check counts them. The drop is solved before
        timing closure.
-     - Floorplan check of the straps under each bump. IR run on the first
-       placed layout of the new outline. Sign-off drop on each rail, with
-       maps.
+     - The floorplan check counts the straps under each bump and fails
+       on a fault case with VDD's M9 straps moved 0.9 um. The first
+       routed layout of the new outline (run ``first12``) dropped 10.09
+       mV on VDD and 7.97 mV on VSS, and sign-off run ``rec3`` 11.11 and
+       7.83 mV, with maps ``runs/ir_1_2_*``.
    * - R33
      - The pipeline model is cut to two commit-queue entries, so its queue
        term holds ``disp_ready`` low while one micro-op is in flight and a
@@ -434,9 +436,12 @@ the release and are listed below.
        reach both rows in use (a micro-op allocated at the edge at which
        the other's row is read) within five minutes. What the cut leaves
        out is recorded with the model's sizes.
-     - ``make model`` with the new bound and its reachability run. The RTL
-       assertion against allocation into a full bank in every testbench
-       run, seen to fire once on a copy with the slot term loosened.
+     - ``make model`` at 3 slots, 2 rows and 4 commit-queue entries: no
+       full-bank allocation, the reachability run reaches both rows in use,
+       and a slot term one slot looser fails (``model/README.rst``). The
+       RTL assertion runs in every testbench run, and
+       ``make test-full-bank`` shows it firing on a copy with the slot
+       term loosened, driven by the project's own harness.
    * - R34
      - Clocking the input pin registers 20 ps early at SS (about 11 ps at
        FF) takes that slack from every path they launch. The 288
@@ -446,11 +451,14 @@ the release and are listed below.
        typical-only macros was repaired to a 5 ps margin. Up to about 330
        buffers thus move downstream instead of going away.
      - medium
-     - Each pin register's offset is the smaller of its input's need and
-       the fast-corner hold slack of the paths it launches. The copies
-       stand on the same early branch, which is left out of the branch
-       balance. The buffers that move downstream are counted in the
-       hold-buffer split.
-     - The hold-buffer split by class at the first tree and in the final
-       netlist. Fast-corner hold in both modes. The clock report's
-       port-register spread.
+     - Each pin register's offset was taken as the smaller of its input's
+       need and the fast-corner hold slack of the paths it launches, with
+       the copies on the same early branch, left out of the branch
+       balance. In a trial the launched paths held the offset to about
+       7.6 ps at FF, 101 buffers moved downstream and the total rose, so
+       release 1.2 keeps the pin registers on the tree as built and
+       reaches its hold-buffer target by the scan order alone.
+     - Trial ``early11`` (``runs/early_pins.rst``). The hold-buffer split
+       by class at the first tree and in the final netlist, fast-corner
+       hold in both modes and the port-register spread of run ``rec3``
+       (``runs/release_1_2.rst``).

@@ -283,22 +283,21 @@ macros are outside the chains (Pearlwort-VIQ specification, section 7).
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. Shift uses pin
 ``clk`` as ``scan_clk`` at 100 MHz in mode shift
 (``constraints/viq_shift.sdc``), with ``scan_en`` high. ``scan_en``
-drives the test enable of every clock gate, the bank gates and the 880
+drives the test enable of every clock gate, the bank gates and the 881
 leaf gates, so every gated clock runs in shift. Capture runs in functional mode at the core clock. The
-chains of release 1.2 are stitched by clock leaf after the clock tree. The
-chain lengths below are those of release 1.1's final layout
-(build/pnr/scan_chains.rpt) until the final layout of release 1.2 gives
-its own.
+chains of release 1.2 are stitched by clock leaf after the clock tree,
+and their lengths in the final layout (build/pnr/scan_chains.rpt) are
+listed below.
 
 ==========  ===========  ===========
 Chains      Flops each   Flops
 ==========  ===========  ===========
-0 to 6      654          4,578
-7 to 15     653          5,877
-All 16                   10,455
+0 to 2      636          1,908
+3 to 15     635          8,255
+All 16                   10,163
 ==========  ===========  ===========
 
-One load takes 654 shift cycles, 6.54 us at 100 MHz (release 1.1).
+One load takes 636 shift cycles, 6.36 us at 100 MHz.
 
 Sign-off holds ``scan_en`` by case analysis, low in func and high in
 shift, and times no path from the pin. ``scan_en`` must therefore be
@@ -314,21 +313,21 @@ layout but not checked by sign-off.
 
 The power of the workload run (``test=workload``, functional mode,
 typical corner, 3,473.9 ns of activity) is listed below. The release 1.2
-figures come from the power check of run ``first12`` on the release 1.2
-layout. Release 1.1's sign-off run ``rec2`` (``runs/signoff.csv``) and
+figures come from the power check of sign-off run ``rec3`` on the
+release 1.2 layout. Release 1.1's sign-off run ``rec2`` (``runs/signoff.csv``) and
 release 1.0's run ``clean`` are given beside them.
 
 =====================================  ========  ========  ========
 Figure                                 1.2 (mW)  1.1 (mW)  1.0 (mW)
 =====================================  ========  ========  ========
-Total (``power_mw``)                   38.46     38.98     44.76
-Clock network (``clock_power_mw``)     5.83      5.79      5.87
-Sequential (``sequential_power_mw``)   7.59      7.82      13.49
-Combinational                          11.35     11.68     11.71
+Total (``power_mw``)                   38.50     38.98     44.76
+Clock network (``clock_power_mw``)     5.81      5.79      5.87
+Sequential (``sequential_power_mw``)   7.61      7.82      13.49
+Combinational                          11.39     11.68     11.71
 Macros (``macro_power_mw``), estimate  13.69     13.69     13.69
-Internal                               13.08     13.29     18.76
-Switching                              11.71     11.95     12.31
-Leakage (``leakage_power_mw``)         0.07      0.14      0.10
+Internal                               13.10     13.29     18.76
+Switching                              11.72     11.95     12.31
+Leakage (``leakage_power_mw``)         0.08      0.14      0.10
 =====================================  ========  ========  ========
 
 Clock, sequential, combinational and macro power add up to the total.
@@ -353,26 +352,29 @@ the bumps and the cells inside the block. The drop of the package, the
 bumps and the chip's grid is not part of it and must be budgeted by the
 chip on top of it.
 
-The block's drop is listed below, from the IR check of run ``first12``
-on the release 1.2 layout, the same run as the power of section 9. The
+The block's drop is listed below, from the IR check of sign-off run
+``rec3`` on the release 1.2 layout, the same run as the power of
+section 9. The
 column at 1.25 times is scaled, since static drop is linear in current.
 
 =====  =======  =====  ===========  ========================================
 Rail   Worst    Worst  At 1.25      Worst place (um)
        (mV)     (%)    times (%)
 =====  =======  =====  ===========  ========================================
-VDD    10.09    1.44   1.80         ``clock_payload0_217`` at (86.778, 20.79)
-VSS    7.97     1.14   1.42         ``clock_tap_gates_bank112`` at
+VDD    11.11    1.59   1.98         ``clock_payload0_217`` at (86.778, 20.79)
+VSS    7.83     1.12   1.40         ``clock_tap_gates_bank112`` at
                                     (102.222, 70.74)
 Limit  16.8     2.4    3.0
 =====  =======  =====  ===========  ========================================
 
 The VDD drop rose from release 1.1's 7.97 mV (1.14%), and its worst point
 moved from the bank 0 payload macro at (96.19, 13.97) to a cell about
-4.6 um west of the bank 0 payload macros. The VSS drop is
-close to release 1.1's 7.93 mV (1.13%), whose worst point was the odd
-commit-queue macro at (9.94, 164.06). The mean drop of the drop maps'
-summary is 4.13 mV on VDD and 3.56 mV on VSS (release 1.1). The drop maps
+4.6 um west of the bank 0 payload macros, one of the clock buffers of
+the payload macros. The VSS drop is close to release 1.1's 7.93 mV
+(1.13%), whose worst point was the odd commit-queue macro at (9.94,
+164.06). The mean drop of the drop maps' summary is 4.07 mV on VDD and
+3.53 mV on VSS (4.13 and 3.56 mV in release 1.1). The maps of release
+1.2 are ``runs/ir_1_2_VDD.png`` and ``runs/ir_1_2_VSS.png``. The drop maps
 and tables of the final sign-off run are delivered with the hand-off
 (section 11), beside those of the first grid.
 
@@ -503,7 +505,7 @@ Straps                 Still 19 M9 and 29 M8 straps for each net, 2 um
 Keep-outs              ``OBS`` on M1 to M7 still covers the whole die, now
                        the new outline. The LEF gives no halo and no macro
                        positions.
-Power at the workload  38.46 mW against 38.98 mW at TT, run ``first12``
+Power at the workload  38.50 mW against 38.98 mW at TT, run ``rec3``
                        (section 9).
 Clock                  Insertion 307.2 ps at SS against 314.6 ps, skew
                        42.8 ps against 43.1 ps, by the flow's clock
@@ -511,9 +513,9 @@ Clock                  Insertion 307.2 ps at SS against 314.6 ps, skew
 Timing models          New arcs from the 1.2 layout in
                        ``views/viq_*.lib``, listed below. The port
                        budgets are unchanged.
-IR drop                VDD 10.09 mV (1.44%) against 7.97 mV (1.14%), VSS
-                       7.97 mV (1.14%) against 7.93 mV (1.13%), run
-                       ``first12``, with the worst points moved
+IR drop                VDD 11.11 mV (1.59%) against 7.97 mV (1.14%), VSS
+                       7.83 mV (1.12%) against 7.93 mV (1.13%), run
+                       ``rec3``, with the worst points moved
                        (section 10).
 =====================  ==================================================
 

@@ -333,3 +333,37 @@ views.
 bench alone reached 100% of lines (644) and branches (159) and caught 26
 of 30 and 17 of 20 mutants, with the seven survivors of ``bench.rst``,
 section 5.
+
+10. Release 1.2, run rec3
+=========================
+
+Release 1.2 gives each bank DEPTH − 1 rows, sizes the core from the new
+netlist and stitches the chains by clock leaf (``release_1_2.rst``).
+Before it, a partial run ``first12`` (power and drop only) on the first
+routed layout of the new outline gave 38.46 mW and a drop of 10.09 mV on
+VDD and 7.97 mV on VSS, and so solved the drop before timing closure.
+The layout then needed no closure step beyond the flow's own ECO. The
+LEF and Liberty views were rebuilt and committed (a40790d), the goals of
+38.98 mW and 21,454 um2 set in ``signoff/viq.toml``, and
+``signoff run signoff/viq.toml --record`` run on that layout (``rec3``,
+2,962 s). Its closing lines were these.
+
+.. code-block:: text
+
+   PASS  power        3 of 3 items passed, 1365 s
+   PASS  ir           2 of 2 items passed, 1523 s
+   PASS  sdc          20 of 20 items passed, 2950 s
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   figures: ... synth_cells=56940 die_area_um2=21453 ... power_mw=38.503 ...
+            setup_slack_ns=0.030113 hold_slack_ns=0.008161
+   SIGNOFF PASS viq: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+An earlier start of the same run was stopped after a few seconds,
+because the GDS of the build was still release 1.1's; ``make final``
+then merged the new one before the run was started again. The project's
+scripts on the same layout passed: the floorplan check with the straps
+under each bump, the feed point check, scan shift through the 16 chains
+(3 of 636 flops and 13 of 635), utilization (53.2% placed, 56.2% routed,
+at most 57%) and SLVT share (3.4%). The equivalence of the placed
+netlist with the RTL was proved (``make equiv``, EQUIVALENT).
