@@ -250,3 +250,12 @@ register files, in um2. A dash marks a figure that the run does not give.
      - 0
      - -
      - ``early_pins.rst``
+   * - Release 1.2 against release 1.1, from runs rec2 and rec3
+     - sign-off
+     - +30.1
+     - 0
+     - +8.2
+     - -
+     - 0
+     - 9,965 (all cells)
+     - ``release_1_2.rst``
