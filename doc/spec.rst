@@ -366,8 +366,12 @@ branch table and word registers are on the free-running clock.
 Every flop is a scan flop, on 16 chains balanced to within one flop. The
 ports ``scan_in[15:0]``, ``scan_out[15:0]`` and ``scan_en`` stand in the RTL,
 with ``scan_out`` held low until the chains are stitched. The chains are
-stitched by location after the first global placement, and ``scan_en`` is
-buffered as a tree. The macros are outside the chains. With the 10,163
+stitched by location after the first global placement, and stitched
+again in the clock tree stage once the leaf gates of section 11 exist,
+so that each chain is made of whole clock leaves. Where a chain passes
+from one leaf to another it goes from the later clock arrival to the
+earlier one unless that costs more wire, so the scan paths between chain
+neighbours need little hold repair. ``scan_en`` is buffered as a tree. The macros are outside the chains. With the 10,163
 flops of release 1.2's synthesis (section 8.1) a chain holds about 635,
 and one load takes about 6.4 us at the 100 MHz shift clock.
 
@@ -669,7 +673,10 @@ Clock tree, gates included          5.87      5.78      ``power_gating.rst``
 In release 1.1 a slot's value gate was open in 16.7% of cycles, a bank
 entry's in 2.2% and a group of commit-queue flags in 15.5%. Its sign-off
 figure was 1.5 mW above the estimate, because the 880 leaf gates needed a
-level of clock buffers of their own. The goal of release 1.1 is 40.0 mW.
+level of clock buffers of their own. The goal of release 1.1 was 40.0 mW.
+Release 1.2 may draw no more than release 1.1's 38.98 mW. Its sign-off
+run ``rec3`` gave 38.50 mW, with register clock pins at 5.08 mW and the
+clock tree at 5.80 mW (``release_1_2.rst``).
 
 9. Floorplan
 ============
@@ -733,7 +740,10 @@ grid has the layers below.
   the west column (to 15 um east of the commit-queue macros) and the east
   column (from 6 um west of the payload macros)
 * M8 and M9 straps of 2 um at a 6 um pitch, the widest the deck allows,
-  which carry power alone
+  which carry power alone and are placed from the bump centres, so that
+  each bump keeps its straps under its pad on any die (three of its own
+  net under the east VDD bump and under each VSS bump on M9, two under
+  each west VDD bump, as the floorplan check counts them)
 
 Signals are routed on M1 to M7. The grid is sized first at floorplan from a
 uniform-activity estimate, and then signed off on the activity of the
@@ -769,7 +779,7 @@ gate's registers along the longer side until every part holds at most 16
 registers within 25 um, and gives each further part a copy of the gate on
 the same enable and test enable. Release 1.1's 184 gates became 880 such
 leaf gates (ICGx5), with about eight registers each, and the 180 gates of
-release 1.2 are split in the same way. The leaf gates of
+release 1.2 became 881. The leaf gates of
 each of the six regions hang on a tap of their own, whose tree the tree
 builder ends at the gates' clock pins, and the branch balance treats it
 as one more branch.
