@@ -171,7 +171,11 @@ Check time, mutants                          694 s       534 s       394 s
 ===============================  ==========  ==========  ==========  ============
 
 Coverage in run ``mut12`` counts 635 of 635 lines and 158 of 158
-branches. The extra bench passed directed_e with every bank at 23
+branches. The full sign-off run ``rec3`` of the final layout repeated the
+function checks with the same figures as ``mut12_deep10``: 12 of 12 runs,
+100% of lines and branches, 28 of 30 and 19 of 20 mutants, and 27 of 30
+and 19 of 20 by the main bench alone, which is what binds at a release.
+Its survivors are mutants 4, 5 and 94. The extra bench passed directed_e with every bank at 23
 entries at most, and the credit rule held in all 3,221 cycles that it
 checks.
 
