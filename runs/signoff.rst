@@ -367,3 +367,37 @@ under each bump, the feed point check, scan shift through the 16 chains
 (3 of 636 flops and 13 of 635), utilization (53.2% placed, 56.2% routed,
 at most 57%) and SLVT share (3.4%). The equivalence of the placed
 netlist with the RTL was proved (``make equiv``, EQUIVALENT).
+
+11. Clean make signoff of b5d754e, run clean13
+==============================================
+
+``make signoff`` was then run from a fresh clone of commit b5d754e, with
+``build/`` a link to an empty folder, at the default thread count. It
+rebuilt the synthesized netlist, every stage DEF and the LEF byte for
+byte equal to the working build's, ran the full sign-off without
+``--record`` (``build/signoff/viq``, called ``clean13``), every project
+script, the hand-off and the tests of the own checks. It exited 0 after
+4,333 s; the sign-off run itself took 2,672 s. Its closing lines were
+these.
+
+.. code-block:: text
+
+   SIGNOFF PASS viq: 30 passed; not applicable: frozen, antenna, levels, faults
+   FLOORPLAN CHECK PASS
+   SOURCES CHECK PASS
+   SCAN CHECK PASS
+   XPROP PASS
+   CLOCK REPORT PASS (slow)
+   CLOCK REPORT PASS (typical)
+   CLOCK REPORT PASS (fast)
+   VT SHARE PASS: SLVT 3.4% of 67679 cells, limit 25%
+   UTILIZATION PASS: routed 56.2%, target 54%, at most 57%
+   HANDOFF CHECKS PASS
+   the view checks rejected all four faulty views
+   SIGN-OFF SCRIPTS PASS
+   make signoff exit 0, wall 4333 s
+
+Its figures equal those of ``rec3`` (power 38.50 mW, setup +30.1 ps,
+hold +8.2 ps, drop 11.11 mV on VDD), so the record check passed against
+``runs/signoff.csv``, and the rebuilt check passed on the committed
+views.
