@@ -401,3 +401,10 @@ Its figures equal those of ``rec3`` (power 38.50 mW, setup +30.1 ps,
 hold +8.2 ps, drop 11.11 mV on VDD), so the record check passed against
 ``runs/signoff.csv``, and the rebuilt check passed on the committed
 views.
+
+``signoff run signoff/viq.toml --release`` was then run on the same build
+(``build/signoff/release``). It gave SIGNOFF PASS with 30 passed and
+``release`` true in its report, with nothing open or pending. The main
+bench alone reached 100% of lines (635) and branches (158) and caught 27
+of 30 and 19 of 20 mutants, with survivors 4, 5, 23 and 94 of
+``bench.rst``, section 6.2.
