@@ -47,7 +47,7 @@ include $(wildcard tools/*.mk)
 -include model/model.mk
 -include signoff.mk
 -include handoff.mk
--include eco/eco.mk
+include $(wildcard eco/*.mk)
 
 # Products of the layout flow, unless flow/flow.mk names others
 PLACED_DEF     ?= build/pnr/6_detail_place.def
