@@ -45,23 +45,112 @@ eco-sources: $(ECO_DIR)/rtl/.done $(ECO_DIR)/tb/.done
 .PHONY: eco-sources
 
 # --------------------------------------------------------------------------
-# Reference netlist
+# Reference netlist and equivalence
 # --------------------------------------------------------------------------
 
-# The patched RTL is synthesized with release 1.2's settings. The netlist
-# is the reference for equivalence only; the layout is not rebuilt from it.
+# Release 1.2's synthesis and proof run again with the patched copy and
+# folders and stamps of their own, so that release 1.2's are left alone.
+# The netlist is the reference for equivalence only; the layout is not
+# rebuilt from it.
 ECO_SYNTH_DIR     = $(ECO_DIR)/synth
 ECO_SYNTH_NETLIST = $(ECO_SYNTH_DIR)/viq.v
+ECO_MAKE          = $(MAKE) --no-print-directory RTL_FILES="$(ECO_RTL_FILES)" STAMP_DIR=$(ECO_DIR)/stamps \
+                    SYNTH_DIR=$(ECO_SYNTH_DIR) SYNTH_NETLIST=$(ECO_SYNTH_NETLIST)
 
-HASH_INPUTS_eco_synth = tools/synth.tcl constraints/viq_func.sdc $(ECO_RTL_FILES)
-HASH_TEXT_eco_synth   = $(HASH_TEXT_synth)
+eco-synth: $(ECO_DIR)/rtl/.done
+	$(ECO_MAKE) synth
 
-$(STAMP_DIR)/eco_synth.hash: $(ECO_DIR)/rtl/.done
+eco-equiv: $(ECO_DIR)/rtl/.done $(ECO_DIR)/pnr/final.v
+	$(ECO_MAKE) equiv EQUIV_DIR=$(ECO_DIR)/equiv EQUIV_NETLIST=$(ECO_DIR)/pnr/final.v
 
-$(ECO_SYNTH_NETLIST): $(STAMP_DIR)/eco_synth.hash
-	mkdir -p $(ECO_SYNTH_DIR)
-	SYNTH_DIR=$(ECO_SYNTH_DIR) $(SYNTH_RUN) $(ECO_RTL_FILES) 2>&1 | tee $(ECO_SYNTH_DIR)/synth.log
+.PHONY: eco-synth eco-equiv
 
-eco-synth: $(ECO_SYNTH_NETLIST)
+# --------------------------------------------------------------------------
+# ECO layout
+# --------------------------------------------------------------------------
 
-.PHONY: eco-synth
+# The script reads release 1.2's final database and writes its own steps
+# and final views under ECO_PNR_DIR. It reruns only when the content of
+# the script, the settings, the constraints or the start database changes.
+ECO_PNR_DIR = $(ECO_DIR)/pnr
+ECO_START   = $(PNR_DIR)/final.odb
+ECO_PNR_RUN = $(subst $(PNR_DIR)/logs,$(ECO_PNR_DIR)/logs,$(PNR_RUN))
+ECO_ENV     = PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(SDC_FILE) PNR_DIR=$(ECO_PNR_DIR) \
+              ECO_OUT=$(ECO_PNR_DIR) ECO_START=$(ECO_START)
+
+$(ECO_PNR_DIR)/eco1.sum: $(ECO_START) FORCE
+	@mkdir -p $(@D)
+	@{ md5sum eco/eco1.tcl $(FLOW_SETTINGS) $(SDC_FILE) $(ECO_START); echo "$(PLATFORM_DIR)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_PNR_DIR)/final.def: $(ECO_PNR_DIR)/eco1.sum
+	@echo "ECO 1 on $(ECO_START)"
+	@$(ECO_ENV) $(ECO_PNR_RUN) eco/eco1.tcl > $(ECO_PNR_DIR)/eco1.log 2>&1 \
+	    || { tail -n 20 $(ECO_PNR_DIR)/eco1.log; echo "ECO 1 failed, see $(ECO_PNR_DIR)/eco1.log"; exit 1; }
+	@sed -n '1,/^added/p' $(ECO_PNR_DIR)/reports/eco1.rpt | head -n -1
+
+$(ECO_PNR_DIR)/final.odb $(ECO_PNR_DIR)/final.v: $(ECO_PNR_DIR)/final.def
+	@test -f $@
+
+# The plan and the figures of release 1.2's layout, before any change
+eco-plan: $(ECO_START)
+	@mkdir -p $(ECO_PNR_DIR)
+	@$(ECO_ENV) ECO_STOP=plan $(ECO_PNR_RUN) eco/eco1.tcl > $(ECO_PNR_DIR)/eco1_plan.log 2>&1 \
+	    || { tail -n 20 $(ECO_PNR_DIR)/eco1_plan.log; exit 1; }
+	@cat $(ECO_PNR_DIR)/reports/eco1_plan.rpt
+
+$(ECO_PNR_DIR)/final.gds: $(ECO_PNR_DIR)/final.def scripts/merge_gds.py
+	$(GDS_PYTHON) scripts/merge_gds.py --def $< --tech $(GDS_TECH) --top $(DESIGN_NAME) \
+	    $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) \
+	    --allow-empty 'fakeregfile_.*' --out $@
+
+# The grid is release 1.2's, with the same feed points
+$(ECO_PNR_DIR)/$(DESIGN_NAME).sources.toml: $(GRID_SOURCES)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_PNR_DIR)/reports/timing_%.rpt: $(ECO_PNR_DIR)/final.def flow/timing_report.tcl $(FLOW_SETTINGS) $(SDC_FILE)
+	@echo "timing: $* corner, ECO 1"
+	@mkdir -p $(@D)
+	@TIMING_CORNER=$* STAGE_IN=$< PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(NETLIST) SDC_FILE=$(SDC_FILE) \
+	    PNR_DIR=$(ECO_PNR_DIR) $(ECO_PNR_RUN) flow/timing_report.tcl > $(ECO_PNR_DIR)/timing_$*.log 2>&1 \
+	    || { tail -n 40 $(ECO_PNR_DIR)/timing_$*.log; echo "timing at $* failed"; exit 1; }
+
+# Kept for the hand-off's parasitics
+.SECONDARY: $(foreach corner,$(TIMING_CORNERS),$(ECO_PNR_DIR)/reports/timing_$(corner).rpt)
+
+eco-final: $(ECO_PNR_DIR)/final.def $(ECO_PNR_DIR)/final.gds
+
+.PHONY: eco-plan eco-final
+
+# --------------------------------------------------------------------------
+# Hand-off views of ECO 1
+# --------------------------------------------------------------------------
+
+# The views' stamp names the last commit of the layout's sources and the
+# last commit of the ECO's script and RTL patch, so that they differ from
+# release 1.2's. The make rules and the testbench patch are left out, as
+# release 1.2's stamp leaves out the Makefile and tb/.
+ECO_INPUTS = eco/eco1.tcl eco/rtl.patch
+ECO_COMMIT = $(shell git log -1 --format=%h --abbrev=12 -- $(ECO_INPUTS) 2>/dev/null)$(if \
+             $(shell git status --porcelain -- $(ECO_INPUTS) 2>/dev/null),-dirty)
+ECO_SIGNOFF     = signoff/viq_eco1.toml
+ECO_SIGNOFF_OUT = build/signoff/viq_eco1
+ECO_CHECK_DIR   = $(ECO_DIR)/checks
+ECO_VIEWS_DIR   = views/eco1
+
+# Release 1.2's hand-off and checks, run again on the ECO layout with
+# folders of their own
+ECO_HANDOFF_MAKE = $(MAKE) --no-print-directory HANDOFF_LAYOUT=$(ECO_PNR_DIR) HANDOFF_DIR=$(ECO_DIR)/handoff \
+                   HANDOFF_WORK=$(ECO_PNR_DIR)/handoff_work HANDOFF_CHECK_DIR=$(ECO_PNR_DIR)/handoff_checks \
+                   HANDOFF_COMMIT=$(HANDOFF_COMMIT)+eco-$(ECO_COMMIT) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) \
+                   CHECK_DIR=$(ECO_CHECK_DIR) FINAL_DEF=$(ECO_PNR_DIR)/final.def FINAL_NETLIST=$(ECO_PNR_DIR)/final.v
+
+eco-views: $(ECO_PNR_DIR)/final.def $(ECO_PNR_DIR)/$(DESIGN_NAME).sources.toml
+	$(ECO_HANDOFF_MAKE) handoff-views
+
+eco-update-views: eco-views
+	@mkdir -p $(ECO_VIEWS_DIR)
+	cp $(ECO_DIR)/handoff/lef/viq.lef $(ECO_DIR)/handoff/lib/viq_*.lib $(ECO_VIEWS_DIR)/
+
+.PHONY: eco-views eco-update-views

@@ -53,6 +53,20 @@ model = ["models/fakeregfile_64x64.v"]
 lib   = { typical = "build/pnr/lib/fakeregfile_64x64.lib" }
 
 # --------------------------------------------------------------------------
+# Hand-off views
+# --------------------------------------------------------------------------
+
+# The views of ECO 1, built by make eco-views from the ECO layout. Release
+# 1.2's stay under views/ for its own configuration.
+[[rebuilt]]
+committed = "views/eco1/viq.lef"
+built     = "build/eco1/handoff/lef/viq.lef"
+
+[[rebuilt]]
+committed = "views/eco1/viq_*.lib"
+built     = "build/eco1/handoff/lib/viq_*.lib"
+
+# --------------------------------------------------------------------------
 # Extra testbench runs
 # --------------------------------------------------------------------------
 
@@ -77,10 +91,14 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 # Frozen layout
 # --------------------------------------------------------------------------
 
+# The new gates stand in sites where fill and decap cells stood. The
+# frozen check leaves fill and decap cells out of its placement count, so
+# that it lists none of them as removed, and no except entry is needed;
+# the replaced cells are listed in the ECO's own report.
 [frozen]
 start  = "build/pnr/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "ECO 1 adds gates to release 1.2's routed layout and moves nothing"
+reason = "ECO 1 adds gates to release 1.2's routed layout in fill sites and moves nothing"
 
 # --------------------------------------------------------------------------
 # Goals of ECO 1
