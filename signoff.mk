@@ -213,6 +213,7 @@ SIGNOFF_CHECKS = check-floorplan check-sources scan-shift xprop clock-report vt-
                  utilization ir-maps ir-layers handoff handoff-checks test-signoff-scripts
 
 # Every check runs even after a failure, so that one run lists them all.
+# Release 1.2 is signed off first, then ECO 1 on its final layout.
 # The LEF and Liberty views are built first, since sign-off compares them
 # with the committed copies. The drop maps and the rest of the hand-off
 # read the sign-off run's files.
@@ -231,6 +232,8 @@ signoff: python-modules final $(PNR_DIR)/lib/.done handoff-views
 	  echo "== $$check"; \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
+	echo "== ECO 1"; \
+	$(MAKE) --no-print-directory eco-signoff || failed="$$failed eco-signoff"; \
 	if [ -n "$$failed" ]; then echo "SIGN-OFF FAIL:$$failed"; exit 1; fi; \
 	echo "SIGN-OFF SCRIPTS PASS"
 

@@ -154,3 +154,73 @@ eco-update-views: eco-views
 	cp $(ECO_DIR)/handoff/lef/viq.lef $(ECO_DIR)/handoff/lib/viq_*.lib $(ECO_VIEWS_DIR)/
 
 .PHONY: eco-views eco-update-views
+
+# --------------------------------------------------------------------------
+# Sign-off of ECO 1
+# --------------------------------------------------------------------------
+
+# Release 1.2's own checks that read the final layout, run on the ECO
+# layout. The placed design and the grid are release 1.2's, so the
+# floorplan and feed-point checks stand as they are.
+ECO_CHECKS = scan-shift xprop clock-report vt-share utilization ir-maps ir-layers handoff handoff-checks
+
+$(ECO_PNR_DIR)/reports/hold_buffers.rpt: $(ECO_PNR_DIR)/final.def scripts/hold_buffers.py
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/hold_buffers.py $< --out $@
+
+eco-hold-buffers: $(ECO_PNR_DIR)/reports/hold_buffers.rpt
+	@cat $<
+
+# Everything that the ECO's configuration reads, built ahead of its run
+ECO_SIGNOFF_INPUTS = $(ECO_DIR)/rtl/.done $(ECO_DIR)/tb/.done $(ECO_PNR_DIR)/final.def $(ECO_PNR_DIR)/final.gds \
+                     $(SIGNOFF_VIEWS) eco-synth eco-views
+
+eco-signoff: python-modules $(ECO_SIGNOFF_INPUTS)
+	@mkdir -p $(ECO_CHECK_DIR)
+	@failed=""; start=$$(date +%s); \
+	signoff run $(ECO_SIGNOFF) > $(ECO_CHECK_DIR)/signoff.log 2>&1 || failed="signoff"; \
+	tail -n 1 $(ECO_CHECK_DIR)/signoff.log; \
+	echo "sign-off run of ECO 1 took $$(( $$(date +%s) - start )) s"; \
+	for check in $(ECO_CHECKS); do \
+	  echo "== ECO 1 $$check"; \
+	  $(ECO_HANDOFF_MAKE) $$check || failed="$$failed $$check"; \
+	done; \
+	echo "== ECO 1 hold buffers"; \
+	$(MAKE) --no-print-directory eco-hold-buffers || failed="$$failed hold-buffers"; \
+	echo "== ECO 1 views against release 1.2's"; \
+	$(MAKE) --no-print-directory eco-compare-views test-eco-compare-views || failed="$$failed compare-views"; \
+	if [ -n "$$failed" ]; then echo "ECO 1 SIGN-OFF FAIL:$$failed"; exit 1; fi; \
+	echo "ECO 1 SIGN-OFF SCRIPTS PASS"
+
+.PHONY: eco-hold-buffers eco-signoff
+
+# --------------------------------------------------------------------------
+# ECO views against release 1.2's
+# --------------------------------------------------------------------------
+
+eco-compare-views: eco/compare_views.py
+	$(PYTHON) eco/compare_views.py views $(ECO_VIEWS_DIR) $(ECO_DIR)/compare_views.rpt
+
+# The comparison must refuse an ECO LEF with a moved pin and a model with
+# a pin turned round
+ECO_VIEW_FAULTS = $(ECO_DIR)/view_faults
+
+test-eco-compare-views: eco/compare_views.py tests/cases/view_faults.py
+	@rm -rf $(ECO_VIEW_FAULTS)
+	@for fault in moved-pin flipped-pin; do \
+	  mkdir -p $(ECO_VIEW_FAULTS)/$$fault; \
+	  cp $(ECO_VIEWS_DIR)/viq.lef $(ECO_VIEWS_DIR)/viq_*.lib $(ECO_VIEW_FAULTS)/$$fault/; \
+	done
+	@$(PYTHON) tests/cases/view_faults.py --fault moved-pin $(ECO_VIEWS_DIR)/viq.lef $(ECO_VIEW_FAULTS)/moved-pin/viq.lef
+	@$(PYTHON) tests/cases/view_faults.py --fault flipped-pin $(ECO_VIEWS_DIR)/viq_slow.lib \
+	    $(ECO_VIEW_FAULTS)/flipped-pin/viq_slow.lib
+	@for fault in moved-pin flipped-pin; do \
+	  if $(PYTHON) eco/compare_views.py views $(ECO_VIEW_FAULTS)/$$fault $(ECO_VIEW_FAULTS)/$$fault.rpt \
+	       > $(ECO_VIEW_FAULTS)/$$fault.log 2>&1; then \
+	    echo "view comparison passed the $$fault fault"; exit 1; \
+	  fi; \
+	  grep '^VIEW COMPARE FAIL' $(ECO_VIEW_FAULTS)/$$fault.log \
+	    || { tail -n 3 $(ECO_VIEW_FAULTS)/$$fault.log; echo "view comparison did not run on $$fault"; exit 1; }; \
+	done
+	@echo "view comparison rejected both faulty views"
+
+.PHONY: eco-compare-views test-eco-compare-views
