@@ -75,7 +75,7 @@ top      = "viq_tb"
 files    = ["models/fakeregfile_32x46.v", "models/fakeregfile_64x64.v", "models/ICGx2_ASAP7_75t_L.v",
             "build/eco1/tb/viq_ref_model.sv", "build/eco1/tb/viq_tb_if.sv", "build/eco1/tb/viq_bench.sv",
             "build/eco1/tb/viq_tb.sv"]
-plusargs = ["+test=directed_e", "+test=deep +seed=10"]
+plusargs = ["+test=directed_e", "+test=deep +seed=10", "+test=directed_f"]
 
 # --------------------------------------------------------------------------
 # Scan
