@@ -73,14 +73,21 @@ bench: $(SIGNOFF_VIEWS)
 # Continuous integration
 # --------------------------------------------------------------------------
 
-# The testbench passes, so coverage and mutants are judged too.
-CI_CHECKS = lock,design,bench,coverage,mutants
+# The function that ships is ECO 1's, so its configuration runs the
+# testbench with coverage and mutants. Release 1.2's RTL and testbench are
+# locked and unchanged, and its configuration is held to the lock and its
+# design description; its layout flow runs through placement as before.
+CI_CHECKS     = lock,design
+ECO_CI_CHECKS = lock,design,bench,coverage,mutants
 
 ci-signoff: $(SIGNOFF_VIEWS)
 	signoff run $(SIGNOFF) --only $(CI_CHECKS)
 
-ci: ci-signoff place equiv early check-floorplan check-sources test-check-sources \
-    test-hold-buffers test-full-bank test-unit-bank
+eco-ci-signoff: $(SIGNOFF_VIEWS) eco-sources
+	signoff run $(ECO_SIGNOFF) --only $(ECO_CI_CHECKS) --out $(ECO_SIGNOFF_OUT)_ci
+
+ci: ci-signoff eco-ci-signoff place equiv early check-floorplan check-sources test-check-sources \
+    test-hold-buffers test-full-bank test-unit-bank test-eco-compare-views
 
 # --------------------------------------------------------------------------
 # Testbench checks
@@ -106,7 +113,7 @@ CLEAN_DIRS += build/synth build/pnr build/equiv build/stamps build/signoff
 clean:
 	rm -rf $(CLEAN_DIRS)
 
-.PHONY: synth synth-sizes floorplan place check-floorplan equiv early bench ci ci-signoff clean \
+.PHONY: synth synth-sizes floorplan place check-floorplan equiv early bench ci ci-signoff eco-ci-signoff clean \
         test-full-bank test-unit-bank
 
 # --------------------------------------------------------------------------
