@@ -24,6 +24,8 @@ its pin register.
 The sizing parameter DEPTH is the number of slots in the scalar operand
 table. Each issue bank has DEPTH − 1 entries. The built design has
 DEPTH = 24, so 23 entries a bank, and register ID reports DEPTH (3.7).
+This document describes release 1.3 (release 1.2 with ECO 1). Where a
+rule differs from release 1.2, both are given.
 
 2. Ports
 ========
@@ -294,9 +296,8 @@ c + 1. A micro-op that writes vd sets the busy bit of vd at allocation.
 Where a set and a clear of one busy bit meet at one edge, the set wins.
 
 An entry can be granted when all its sources are ready, its scalar
-operand is held, it is not masked by a replay, and its bank's issue
-enable bit is set (register CTRL). Each bank grants the oldest such entry
-in a cycle. The micro-op leaves on the issue port three cycles after its
+operand is held, it is not masked by a replay, and its bank is enabled
+for issue (3.7). Each bank grants the oldest such entry in a cycle. The micro-op leaves on the issue port three cycles after its
 grant. A dependent of a completion on link cycle c can thus be granted
 at the end of c + 1 and appears on its issue port in cycle c + 4. A
 micro-op whose last writeback comes on link cycle w appears on its issue
@@ -343,22 +344,52 @@ write in lane 0 of the same cycle. The registers are listed below.
 =======  ======  ====  =========  ===============================================
 Address  Name    Type  Reset      Description
 =======  ======  ====  =========  ===============================================
-0x00     ID      RO    see text   ``64'h5649_5131_0000_0000`` plus DEPTH in bits 7:0
+0x00     ID      RO    see text   ``64'h5649_5131_0000_0100`` plus DEPTH
 0x01     CTRL    RW    0xF        Bits 3:0 enable issue from banks 0 to 3
 =======  ======  ====  =========  ===============================================
+
+The fields of ID are listed below. The built design reads
+``64'h5649_5131_0000_0118``.
+
+=====  ========  ============================================================
+Bits   Field     Value
+=====  ========  ============================================================
+63:32  name      ``32'h5649_5131``
+31:16            zero
+15:8   revision  1 from release 1.3 (ECO 1); 0 in releases 1.0 to 1.2
+7:0    depth     DEPTH
+=====  ========  ============================================================
 
 Bits of the write data that a register does not hold are ignored and
 read back as zero. A grant at the edge of a CTRL write still uses the old
 value. A read of another address returns zero, and a write to it is
 ignored.
 
+A bank is enabled for issue in a link cycle in which its CTRL bit is
+set, or in which ``disp_ready`` is low and was also low in the cycle
+before. Its grant at the end of that cycle takes the enable of the cycle.
+A bank whose CTRL bit is clear thus holds its micro-ops while the link
+runs, and through single cycles of ``disp_ready`` low, which are ordinary
+credit pacing. Once ``disp_ready`` has been low for two cycles in a row,
+every bank selects as if enabled until ``disp_ready`` rises again. A
+grant frees a slot, so the slot term of section 3.1 recovers and a CTRL
+write waiting at the pins transfers. The override also holds during
+reset and in the cycle after edge E1 (3.9), when no bank holds an entry.
+A run that never clears a CTRL bit is the same in every cycle as under
+release 1.2.
+
 A CTRL write is a lane like any other and transfers only on
-``disp_ready``. While a bank is disabled, its micro-ops and those that
-wait on their vector results cannot issue and keep their slots. The
-scalar core must keep such micro-ops to DEPTH − 2 slots at most until it
-has sent the write that enables the bank again. With more, the slot term
-of section 3.1 keeps ``disp_ready`` low, the enabling write can never
-transfer, and only a flush or a reset frees the block.
+``disp_ready``. The scalar core may send any number of micro-ops to a
+disabled bank, and of micro-ops that wait on its vector results, ahead of
+the write that enables it again.
+
+Release 1.2 and earlier have no override. There a disabled bank holds its
+micro-ops whatever ``disp_ready`` does, and the scalar core must keep
+the micro-ops that cannot issue to DEPTH − 2 slots at most until it has
+sent the enabling write. With more, the slot term keeps ``disp_ready``
+low, the enabling write can never transfer, and only a flush or a reset
+frees the block.
+
 A configuration packet with a non-empty branch mask is not applied. It
 takes a commit-queue entry with an empty mask and retires with its
 exception flag set and a zero word, unless a kill of its mask is

@@ -293,6 +293,14 @@ order in the entry word on the commit-status channel. The block has two
 registers, ID at address 0x00 and CTRL at 0x01, whose bits, reset values
 and access rules are given in Pearlwort-VIQ interface, section 3.7.
 
+From release 1.3 the issue enable of bank b is CTRL[b] OR (NOT
+``disp_ready`` AND NOT ``accepted_q``), where ``accepted_q`` is
+``disp_ready`` one edge late, so a disabled bank selects once the link
+has been held for two cycles in a row (section 13). Both terms are
+existing registers of ``viq_dispatch``, and no register is added. ID
+carries the revision 1 in bits 15:8 from the same release. In releases
+1.0 to 1.2 the enable is CTRL[b] alone and the revision is zero.
+
 6. Clocks, reset and modes
 ==========================
 
@@ -859,3 +867,48 @@ entries (four for the bank bound, whose lane 1 stays idle) and the
 pipeline model bounded at eleven link cycles (the bank bound at nine).
 Rows R15 to R18 of
 Pearlwort-VIQ design review hold the faults.
+
+13. Release 1.3: ECO 1
+======================
+
+Release 1.3 is release 1.2 with one functional change, made as an ECO on
+release 1.2's routed database, so that the outline, pins, bumps,
+placement, clock tree and scan chains stay as they are. rtl/ and tb/ are
+release 1.2's and locked. The change is a patch of the RTL
+(``eco/rtl.patch``) and of the testbench (``eco/tb.patch``), which make
+applies to copies under ``build/eco1/``. The patched RTL is synthesized
+again with release 1.2's settings as the reference for equivalence only.
+
+The script ``eco/eco1.tcl`` reads release 1.2's final database and finds
+the pins of the change by query. Each CTRL register drives its bank's
+select logic through branches of its QN net's buffer tree, which the
+script tells from the CTRL read and next-state logic by the registers
+that each leaf's logic reaches. The gates of the change are listed below.
+
+==================  ==============  ===================================================
+Gate                Cell            Function
+==================  ==============  ===================================================
+Ready tap           INVx2           ``disp_ready`` from its register's QN, beside it
+Accepted tap        INVx2           ``accepted_q`` from its register's QN, beside it
+Enable, one a bank  OA21x2          NOT CTRL[b] AND (``disp_ready`` OR ``accepted_q``),
+                                    driving the bank's branches of the CTRL tree
+CTRL 2 tap          INVx1           CTRL[2] for the two CTRL read leaves that stand
+                                    inside bank 2's branch
+Revision, two       OR2x2           bit 8 OR bit 32 of each commit-queue macro's
+                                    write word, beside bit 8's driver
+==================  ==============  ===================================================
+
+Bit 32 of an entry word is one for a read of ID and zero for a micro-op
+and a CTRL read, so ORing it into bit 8 gives the revision field without
+a decode of its own. The taps are single inverters because the QN nets
+also carry scan inputs and, for ``disp_ready``, the port path. A first
+cut with an OR of the taps and one AND a bank missed setup at the slow
+corner by 5.8 ps on the bank 1 branch, so each enable is one OA21.
+
+The gates go into fill and decap sites near their drivers, with every
+existing instance locked and not to be touched, and only the fill and
+decap cells under them removed. Routing is incremental. No general
+repair runs: the gates are sized as they are inserted, and an endpoint
+that fails after routing would get a delay cell on its own path only.
+The ECO's figures and sign-off are recorded in ``runs/eco1.rst``.
+
