@@ -45,13 +45,13 @@ eco-sources: $(ECO_DIR)/rtl/.done $(ECO_DIR)/tb/.done
 .PHONY: eco-sources
 
 # --------------------------------------------------------------------------
-# Reference netlist and equivalence
+# Reference netlist
 # --------------------------------------------------------------------------
 
-# Release 1.2's synthesis and proof run again with the patched copy and
-# folders and stamps of their own, so that release 1.2's are left alone.
-# The netlist is the reference for equivalence only; the layout is not
-# rebuilt from it.
+# Release 1.2's synthesis runs again with the patched copy and a folder
+# and stamps of its own, so that release 1.2's are left alone. The
+# netlist is the reference for sign-off's equivalence only; the layout is
+# not rebuilt from it.
 ECO_SYNTH_DIR     = $(ECO_DIR)/synth
 ECO_SYNTH_NETLIST = $(ECO_SYNTH_DIR)/viq.v
 ECO_MAKE          = $(MAKE) --no-print-directory RTL_FILES="$(ECO_RTL_FILES)" STAMP_DIR=$(ECO_DIR)/stamps \
@@ -60,10 +60,7 @@ ECO_MAKE          = $(MAKE) --no-print-directory RTL_FILES="$(ECO_RTL_FILES)" ST
 eco-synth: $(ECO_DIR)/rtl/.done
 	$(ECO_MAKE) synth
 
-eco-equiv: $(ECO_DIR)/rtl/.done $(ECO_DIR)/pnr/final.v
-	$(ECO_MAKE) equiv EQUIV_DIR=$(ECO_DIR)/equiv EQUIV_NETLIST=$(ECO_DIR)/pnr/final.v
-
-.PHONY: eco-synth eco-equiv
+.PHONY: eco-synth
 
 # --------------------------------------------------------------------------
 # ECO layout
