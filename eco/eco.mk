@@ -221,3 +221,15 @@ test-eco-compare-views: eco/compare_views.py tests/cases/view_faults.py
 	@echo "view comparison rejected both faulty views"
 
 .PHONY: eco-compare-views test-eco-compare-views
+
+# --------------------------------------------------------------------------
+# Layout picture
+# --------------------------------------------------------------------------
+
+# The README's picture and the ECO record's, with the new gates circled
+eco-layout-png: $(ECO_PNR_DIR)/final.def scripts/layout_picture.py
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/layout_picture.py --def $< --out runs/eco1_layout.png \
+	    --mark 'eco1_.*' --mark-label 'ECO 1 gates'
+	cp runs/eco1_layout.png doc/layout.png
+
+.PHONY: eco-layout-png

@@ -2,7 +2,7 @@
 # ==========================================================================
 # layout_picture.py : routed viq cells coloured by unit
 # ==========================================================================
-"""Usage: layout_picture.py --def DEF --out PNG [--lef LEF ...]"""
+"""Usage: layout_picture.py --def DEF --out PNG [--lef LEF ...] [--mark REGEX --mark-label TEXT]"""
 
 import argparse
 import os
@@ -533,7 +533,7 @@ class MacroKey(Patch):
             return [outline, bar]
 
 
-def draw(design, units, physical, cell_masters, path):
+def draw(design, units, physical, cell_masters, path, mark=None, mark_label=""):
     x0, y0, x1, y1 = design.die
     die_width, die_height = x1 - x0, y1 - y0
 
@@ -588,6 +588,19 @@ def draw(design, units, physical, cell_masters, path):
     if clock_points:
         points = np.array(clock_points)
         axes.scatter(points[:, 0], points[:, 1], s=0.6, color="black", linewidths=0, zorder=2)
+
+    # Marked cells, circled
+    marked = []
+    if mark:
+        for cell, (name, _, x, y, orient) in enumerate(design.components):
+            if re.fullmatch(mark, name):
+                width, height = orient_size(cell_masters[cell].width, cell_masters[cell].height, orient)
+                marked.append((x + width / 2, y + height / 2))
+        if not marked:
+            raise LayoutError(f"no instance matches {mark}")
+        points = np.array(marked)
+        axes.scatter(points[:, 0], points[:, 1], s=28, facecolors="none", edgecolors="#e0001b",
+                     linewidths=0.9, zorder=6)
 
     # Macros, with a bar on each pin edge
     bar = 1.4
@@ -653,6 +666,9 @@ def draw(design, units, physical, cell_masters, path):
     handles[CLOCK] = Line2D([], [], marker="o", markersize=3, linestyle="none", color="black",
                             label="clock tree")
     handles.append(MacroKey(label="macro, pins"))
+    if marked:
+        handles.append(Line2D([], [], marker="o", markersize=5, linestyle="none", markerfacecolor="none",
+                              markeredgecolor="#e0001b", label=f"{mark_label} ({len(marked)})"))
     figure.legend(handles=handles, handler_map={MacroKey: MacroKey.Handler()}, loc="lower center",
                   ncol=3, frameon=False, fontsize=7.5, handlelength=1.0, handleheight=0.9,
                   handletextpad=0.5, columnspacing=1.2, labelspacing=0.35,
@@ -672,6 +688,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="placed or routed DEF")
     parser.add_argument("--out", required=True, help="PNG to write")
     parser.add_argument("--lef", action="append", help="cell and macro LEF, in place of the kit's")
+    parser.add_argument("--mark", help="instances to circle, a regular expression on the whole name")
+    parser.add_argument("--mark-label", default="marked", help="legend text of the circled instances")
     arguments = parser.parse_args()
 
     started = time.time()
@@ -687,7 +705,7 @@ def main():
         masters = read_lefs(lefs)
         design = read_def(arguments.def_file)
         units, physical, cell_masters = assign_units(design, masters)
-        size = draw(design, units, physical, cell_masters, arguments.out)
+        size = draw(design, units, physical, cell_masters, arguments.out, arguments.mark, arguments.mark_label)
     except LayoutError as error:
         sys.exit(f"layout_picture: {error}")
 
