@@ -462,3 +462,94 @@ cover them.
        by class at the first tree and in the final netlist, fast-corner
        hold in both modes and the port-register spread of run ``rec3``
        (``runs/release_1_2.rst``).
+
+6. Release 1.3 rows
+===================
+
+Release 1.3 is release 1.2 with ECO 1: a disabled bank selects once
+``disp_ready`` has been low two cycles in a row, and ID carries a
+revision field, made on release 1.2's routed database. Rows R35 to R39
+come from the review of the ECO's plan, made in the same way. They are
+listed below with the runs that cover them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 31 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R35
+     - With the enable CTRL[b] OR NOT ``disp_ready``, ordinary credit
+       pacing releases a disabled bank. In the odd rounds of the
+       full-bank runs (directed_b), the testbench disables bank b and
+       sends one micro-op a cycle, ``disp_ready`` is low for one cycle
+       after 21 allocations, bank b grants, and the check of 23 entries
+       fails, although the scalar core kept release 1.2's rule.
+     - high
+     - The override waits for two low cycles in a row (NOT
+       ``disp_ready`` AND NOT ``accepted_q``, both existing registers),
+       so pacing does not release a bank and a stall does. Interface 3.7
+       and the integration notes state the new meaning of CTRL. The
+       checks of the testbench that encoded the old meaning moved to
+       the new one with their purpose kept, and the commit names each.
+     - The patched directed_b fills the disabled bank to 23 entries in
+       both odd rounds, checks that ``disp_ready`` is never low twice in
+       a row during the fill, and in round 3 requires the release by the
+       stalled link. directed_f stalls on release 1.2 and passes on ECO
+       1 (``make test-eco-stall``, in CI). Deep seeds 1 to 40 pass on
+       ECO 1 (``make eco-deep-seeds``). ``runs/bench.rst``, section 7.
+   * - R36
+     - Every expected ID in the testbench is written as the RTL
+       package's ``CFG_ID_BASE`` plus DEPTH. A revision put into the
+       design's ID value fails directed_a, one put into the package
+       constant passes whatever its value, and a stuck revision bit
+       survives.
+     - medium
+     - Every expected ID is the literal ``64'h5649_5131_0000_0100``
+       plus DEPTH, in the model, the directed runs and the top-level
+       unit bench.
+     - The ID reads of the patched testbench. The mutant with the
+       revision at 0 is caught by directed_a (``make
+       test-eco-mutants``, in CI).
+   * - R37
+     - A general repair pass on the ECO database (release 1.2's hold
+       ECO notes 830 buffers and 283 resized cells from one such pass
+       for seven endpoints) breaks the 40-cell goal, and resized cells
+       among locked neighbours move, which the frozen placement check
+       fails.
+     - medium
+     - No general repair. The new gates are sized at insertion, a
+       failing endpoint would get a delay cell on its own path only, and
+       every existing instance is locked and not to be touched. The
+       ECO's goals allow no cell moved or resized.
+     - The frozen check and the ECO's goals in run ``eco_rec1``: 9 cells
+       added, none moved, resized or removed, 21 nets rerouted. No
+       endpoint needed a delay cell.
+   * - R38
+     - The registers have only QN outputs, and their nets carry scan
+       inputs (``disp_ready`` reaches bank 0 only through an SI pin; the
+       CTRL bits feed other registers' SI). A tap chosen by unit
+       re-drives a chain, and any tap on ``disp_ready`` loads its port
+       path.
+     - medium
+     - Loads are chosen by pin and never SI or SE, and the taps are one
+       small inverter beside each register. The slack of the
+       ``disp_ready`` port path is recorded before and after.
+     - The ECO's plan report (``runs/eco1_baseline.rst``) lists every
+       pin. The shift run passes through all 16 chains on ECO 1,
+       sign-off's equiv with scan listed as inserted passes, and the port
+       budget check passes at every corner, with the ``disp_ready`` path
+       at +289.2 ps at SS against +298.9 ps (``runs/eco1.rst``).
+   * - R39
+     - The hand-off stamp names the last commit of the layout's sources,
+       which leaves out ``eco/``, so the 1.3 views carry release 1.2's
+       stamp and cannot be told apart by it.
+     - low
+     - The stamp of ECO 1's views also names the last commit of the
+       ECO's script and RTL patch (``layout commit
+       b5ea0df51054+eco-446bdafa6440``).
+     - The rebuilt check of the committed views ``views/eco1/`` in run
+       ``eco_rec1``, and the view headers.

@@ -406,7 +406,11 @@ File                        Contents                                  Committed
 Each view names in its header the layout commit it was built from, the
 last commit that changed ``rtl/``, ``constraints/``, ``flow/``,
 ``tools/`` or ``design.json``, marked ``-dirty`` when those have
-uncommitted changes. The manifest adds the commit of the build and the
+uncommitted changes. Release 1.3's hand-off is built from ECO 1's layout
+by ``make eco-signoff`` into ``build/eco1/handoff``, with the same files.
+Its LEF and Liberty views are committed under ``views/eco1/``, and its
+stamp adds the last commit of the ECO's script and RTL patch, as in
+``b5ea0df51054+eco-446bdafa6440`` (section 14). The manifest adds the commit of the build and the
 sign-off run with its verdict. The drop files and the activity are left
 out, as the manifest then states, when the sign-off run read another
 layout than the hand-off. For the commit and sign-off run of a delivery,

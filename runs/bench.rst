@@ -397,3 +397,110 @@ behind one tag and issues them oldest first, and requires its random run
 to reach 23 entries. It passes with 23 entries at most. On a copy of the
 bank with 22 rows it stops at the assertion, and on a copy that keeps
 killed entries it reports a bank that is not empty.
+
+7. ECO 1
+========
+
+7.1 Patched testbench
+---------------------
+
+Release 1.3 changes the issue enable of each bank and the ID register by
+ECO 1 (Pearlwort-VIQ specification, section 13). The locked testbench is
+patched by ``eco/tb.patch`` into a copy under ``build/eco1/``. The
+reference model selects from a disabled bank while its own
+``disp_ready`` is low in the cycle and was low in the cycle before. It
+takes its own credit computation rather than the design's output, which
+the bench compares with the model in every cycle, so that a wrong
+``disp_ready`` of the design is caught and cannot steer the model. Every
+expected ID is the literal ``64'h5649_5131_0000_0100`` plus DEPTH, in the
+model, in directed_a, directed_b and directed_e, and in the top-level
+unit bench. The checks that encoded release 1.2's meaning of CTRL moved
+to the new one with their purpose kept, as listed below.
+
+==============================  ===================================  ===================================
+Check                           Release 1.2                          ECO 1
+==============================  ===================================  ===================================
+Model select                    A disabled bank never selects        Also selects after two low cycles
+                                                                     of ``disp_ready``
+directed_b, bank 2 disabled     No issue in 12 idle cycles           ``disp_ready`` high in each of the
+                                                                     12 cycles, then no issue
+directed_b odd rounds, round 1  Enabling write with the 23rd         Same, and ``disp_ready`` never low
+                                micro-op                             twice in a row during the fill
+directed_b odd rounds, round 3  Enabling write with the 23rd         Write held back: 23 entries, then
+                                micro-op                             release by the stalled link within
+                                                                     20 cycles, issue order by the model
+Release check                   none                                 A bank that the model releases and
+                                                                     the design does not fails the run
+Unit bench, bank 3 disabled     No issue in 10 cycles                ``disp_ready`` high in the 10 cycles
+==============================  ===================================  ===================================
+
+7.2 Stalled link
+----------------
+
+The new run directed_f disables each bank in turn, with one lane and with
+two, and queues 23 to 30 micro-ops of that bank and of consumers of its
+results in other banks ahead of the enabling write, with a watchdog of
+400 cycles on that write. ``make test-eco-stall`` runs it on the patched
+bench with release 1.2's RTL, which must stall, and with ECO 1's, which
+must pass. It printed the lines below (CI run of commit 96afc24).
+
+.. code-block:: text
+
+   directed_f on release 1.2: stalled
+   BENCH FAIL cycle 33: STALL bank 0 disabled by CTRL and not released by two low cycles of disp_ready
+   directed_f on ECO 1: pass
+   directed_f: bank 0, 23 own and 0 consumers ahead, 1 lanes, 23 held, 1 released, low 3
+   directed_f: bank 2, 18 own and 6 consumers ahead, 1 lanes, 23 held, 2 released, low 3
+   directed_f: bank 0, 16 own and 9 consumers ahead, 2 lanes, 23 held, 3 released, low 3
+
+Every round holds 23 slots before the stalled link releases its bank.
+The watchdog alone fired at cycle 407 on a copy of the bench with the old
+select against release 1.2, so it stops a stall that the scoreboard
+misses. ``make eco-deep-seeds`` ran seeds 1 to 40 of the deep run on ECO
+1, and every seed passed, 18, 24 and 30 among them (8,190, 8,460 and
+8,524 cycles, 23 entries at most in a bank). The table is
+``build/eco1/deep_seeds.txt``. Their output differs from release 1.2's
+only for seeds 4, 5, 6, 18, 20, 23, 24, 30 and 32, which reach a bank
+disabled with 23 slots held (section 6.3). The workload, random 1, deep 1
+and directed_e runs trace the same on both releases, cycle for cycle.
+
+7.3 Coverage and mutants
+------------------------
+
+The sign-off run ``eco_rec1`` of the ECO configuration
+(``signoff/viq_eco1.toml``) ran the twelve runs of the main bench and the
+extra runs directed_e, seed 10 of the deep run and directed_f. Lines and
+branches are covered 100% by the main bench alone. Its draw of 30
+mutants falls on none of the ECO's lines, and the survivors are release
+1.2's: 4 and 5 (a clock inverted, which zero-delay simulation cannot
+see) and 94 (equivalent while ``scan_en`` is low, argued in section
+6.2). The main bench alone catches 27 of 30 and 19 of 20 in control
+logic.
+
+The new gates therefore have mutants of their own. ``make
+test-eco-mutants`` builds six copies of the patched RTL, each with one
+checked text edit, and runs the bench runs that aim at each. It passes
+only when every mutant stops with BENCH FAIL and the same runs pass on
+the unchanged copy. It printed the lines below (CI run of commit 96afc24,
+about 3 minutes at four threads).
+
+.. code-block:: text
+
+   stalled_0      caught by directed_b, BENCH FAIL cycle 428: STALL bank 0 disabled by CTRL and not released by two low cycles of disp_ready
+   stalled_1      caught by directed_b, BENCH FAIL cycle 116: MISMATCH port iss_b2_valid expected 'h0 actual 'h1
+   ready_only     caught by directed_b, BENCH FAIL cycle 291: MISMATCH port disp_ready expected 'h0 actual 'h1
+   accepted_only  caught by directed_b, BENCH FAIL cycle 291: MISMATCH port disp_ready expected 'h0 actual 'h1
+   bank0_only     caught by directed_b, BENCH FAIL cycle 720: STALL bank 1 disabled by CTRL and not released by two low cycles of disp_ready
+   revision_0     caught by directed_a, BENCH FAIL cycle 8: MISMATCH port cmt_l0_word expected 'h5649513100000118 actual 'h5649513100000018
+   ECO mutants: 6 of 6 caught
+
+Each new check of the patch was seen to fail once on a bad copy: the
+release check on release 1.2 and on the override held at 0, the
+watchdog on the old select, the held and released counts of directed_f
+on a plan of ten micro-ops, the pacing check of round 1 on a copy that
+sends the write one micro-op late, and the disabled-bank checks of
+directed_b and the unit bench on the override held at 1. The time-out
+path of the mutant target, where a run ends without a verdict, was not
+seen on its own. The patched unit bench (``make eco-unit-top``) passes
+and is not in CI. No netlist simulation of the patched bench was run
+outside sign-off's own gatesim check.
