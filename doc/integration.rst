@@ -583,3 +583,71 @@ grew by 0.8 to 3.1 ps. The worst clock-to-output figure grew by 50.1 ps
 at SS, 28.2 ps at TT and 15.6 ps at FF, and at every corner it is now at
 ``iss_b3_scalar[57]`` (in release 1.1 at ``iss_b0_br_mask[5]``). Single
 ports moved by up to 187 ps at SS in either direction.
+
+14. Changes from release 1.2
+============================
+
+Release 1.3 is release 1.2 with ECO 1, a functional change made on
+release 1.2's routed database (Pearlwort-VIQ specification, section 13).
+A bank disabled by CTRL now selects once ``disp_ready`` has been low for
+two cycles in a row, so micro-ops that wait on a disabled bank can never
+hold the link closed, and ID carries a revision field. What the chip
+sees of the change is listed below.
+
+=====================  ==================================================
+Item                   Change from release 1.2 (commit b5d754e)
+=====================  ==================================================
+CTRL                   A disabled bank holds its micro-ops while the
+                       link runs and through single low cycles of
+                       ``disp_ready``, and selects as if enabled from
+                       the second low cycle in a row until
+                       ``disp_ready`` rises (interface, section 3.7).
+Rule on the scalar     Withdrawn. Release 1.2 asked the scalar core to
+core                   keep the micro-ops that cannot issue while a bank
+                       is disabled to DEPTH − 2 slots until the enabling
+                       write was sent. From release 1.3 it may send any
+                       number ahead of that write.
+ID                     Reads ``64'h5649_5131_0000_0118``, revision 1 in
+                       bits 15:8 (``...0018`` in releases 1.0 to 1.2).
+                       Software tells the releases apart by it.
+Outline, pins, bumps   Unchanged. The LEF ``views/eco1/viq.lef`` equals
+                       release 1.2's ``views/viq.lef`` apart from its
+                       header, so the chip keeps its abstract, bump map
+                       and routing to the block.
+Timing models          New, ``views/eco1/viq_*.lib``, listed below.
+GDS                    New. Nine cells stand in sites that held fill and
+                       decap cells, with their wires on M1 to M7.
+Power at the workload  38.50 mW at TT, as in release 1.2 (run
+                       ``eco_rec1``). The workload never disables a bank.
+IR drop                VDD 11.1 mV (1.59%), VSS 7.83 mV (1.12%), as in
+                       release 1.2.
+Clock and scan         Tree, sinks, insertion, skew and scan chains
+                       unchanged. No register was added.
+=====================  ==================================================
+
+The change is in the base layers. A change in metal alone would need
+spare cells, which the block does not carry, so the new gates take fill
+and decap sites and the chip must take the new GDS, with its cells and
+wires, in place of release 1.2's.
+
+The models of release 1.3 keep every pin and direction of release 1.2's.
+``make eco-compare-views`` compares them table by table, and lists
+every port that moves by more than 0.5 ps or 0.05 fF. Only
+``disp_ready`` moves by more than 1.3 ps, because its register now also
+drives the tap inverter of the new enable. 11 to 12 other ports move by
+at most 1.3 ps, or by up to 1.2 fF of pin capacitance, where the router
+changed a neighbouring wire. The changes of ``disp_ready``'s clock to
+output are listed below in ps.
+
+======  ===============================
+Corner  Clock to output, largest change
+======  ===============================
+SS      +11.4
+TT      +8.0
+FF      +5.7
+======  ===============================
+
+The port keeps +289.2 ps of setup slack at SS against the interface's
+500 ps budget (+298.9 ps in release 1.2), so the chip's timing of the
+link is changed only by that figure. The chip must be timed again with
+the 1.3 models.

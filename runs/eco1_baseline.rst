@@ -27,18 +27,18 @@ commit-queue write words, are listed below with the fill and decap
 sites within 5 um of each. The core holds no empty site, so fill and
 decap cells are the only free sites.
 
-===================================  ==========  ==============  ==========
-Driver                               Cell        Place (um)      Fill sites
-===================================  ==========  ==============  ==========
-``u_dispatch.disp_ready``            SDFHx1      48.44, 59.67    3,505
-``u_dispatch.accepted_q``            SDFHx1      25.06, 58.05    2,544
-``u_dispatch.ctrl_q[0]``             SDFHx1      24.14, 59.13    2,662
-``u_dispatch.ctrl_q[1]``             SDFHx1      52.00, 59.40    3,848
-``u_dispatch.ctrl_q[2]``             SDFHx1      24.89, 62.91    3,014
-``u_dispatch.ctrl_q[3]``             SDFHx1      24.35, 62.64    2,977
-Bit 8, even macro (``rebuffer8503``)  INVx1       6.64, 96.12     264
-Bit 8, odd macro (``rebuffer2145``)   BUFx3       5.51, 90.72     202
-===================================  ==========  ==============  ==========
+======================================  ==========  ==============  ==========
+Driver                                  Cell        Place (um)      Fill sites
+======================================  ==========  ==============  ==========
+``u_dispatch.disp_ready``               SDFHx1      48.44, 59.67    3,505
+``u_dispatch.accepted_q``               SDFHx1      25.06, 58.05    2,544
+``u_dispatch.ctrl_q[0]``                SDFHx1      24.14, 59.13    2,662
+``u_dispatch.ctrl_q[1]``                SDFHx1      52.00, 59.40    3,848
+``u_dispatch.ctrl_q[2]``                SDFHx1      24.89, 62.91    3,014
+``u_dispatch.ctrl_q[3]``                SDFHx1      24.35, 62.64    2,977
+Bit 8, even macro (``rebuffer8503``)    INVx1       6.64, 96.12     264
+Bit 8, odd macro (``rebuffer2145``)     BUFx3       5.51, 90.72     202
+======================================  ==========  ==============  ==========
 
 2. Pins of the change
 =====================
