@@ -259,3 +259,48 @@ register files, in um2. A dash marks a figure that the run does not give.
      - 0
      - 9,965 (all cells)
      - ``release_1_2.rst``
+   * - ECO 1 baseline: release 1.2's final layout before the change
+     - analysis
+     - +17.4 (flow)
+     - 0
+     - +9.2 (flow)
+     - -
+     - 0
+     - 9,965 (all cells)
+     - ``eco1_baseline.rst``
+   * - ECO 1, first cut: taps, one OR and an AND a bank (ten gates)
+     - ECO
+     - −5.8 (flow)
+     - −10.8 (flow)
+     - +9.2 (flow)
+     - -
+     - 0
+     - -
+     - ``eco1.rst``
+   * - ECO 1, one OA21 a bank (nine gates), the ECO as built
+     - ECO
+     - +17.4 (flow)
+     - 0
+     - +9.2 (flow)
+     - -
+     - 0
+     - 9,966 (all cells)
+     - ``eco1.rst``
+   * - eco_layout: sign-off of the ECO layout's checks alone (``--only``)
+     - sign-off
+     - +30.1
+     - 0
+     - +8.5
+     - -
+     - 0
+     - 9,966 (all cells)
+     - ``eco1.rst``
+   * - eco_rec1: full sign-off of ECO 1 with ``--record``
+     - sign-off
+     - +30.1
+     - 0
+     - +8.5
+     - -
+     - 0
+     - 9,966 (all cells)
+     - ``eco1.rst``, ``bench.rst``
