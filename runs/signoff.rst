@@ -408,3 +408,34 @@ views.
 bench alone reached 100% of lines (635) and branches (158) and caught 27
 of 30 and 19 of 20 mutants, with survivors 4, 5, 23 and 94 of
 ``bench.rst``, section 6.2.
+
+12. ECO 1, runs eco_layout and eco_rec1
+=======================================
+
+ECO 1 has its own configuration, ``signoff/viq_eco1.toml`` (level
+``viq_eco1``), which includes the locked ``signoff/viq_eco1.limits.toml``
+with level ``viq``'s limits. It reads the patched RTL and testbench
+copies, the patched RTL's synthesized netlist for equivalence, and the
+ECO layout, frozen against release 1.2's final DEF. Run ``eco_layout``
+(``--only`` the layout, equivalence and timing checks) passed its 13
+checks first. Run ``eco_rec1`` (``--record``, commit 96afc24, 3,487 s)
+then gave the verdict below and wrote the 18 figures of level
+``viq_eco1`` into ``signoff.csv``.
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed
+   PASS  goals        8 of 8 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  power        3 of 3 items passed
+   PASS  ir           2 of 2 items passed
+   SIGNOFF PASS viq_eco1: 30 passed; not applicable: antenna, levels, faults, record
+
+The goals gave 9 cells added, none moved or resized, 21 nets rerouted,
+38.503 mW and 21,453 um2. The figures beside release 1.2's are in
+``eco1.rst``. Release 1.2's own checks of the final layout, run on the
+ECO layout with the folders of ``make eco-signoff``, passed as well:
+scan shift, the four-state reset run, the clock report at three corners,
+SLVT share, utilization, the drop maps and split, the hand-off and its
+view checks.
