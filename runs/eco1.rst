@@ -158,7 +158,7 @@ and clock tree against release 1.2's final DEF. It leaves fill and decap
 cells out of its counts, so the 14 replaced cells need no entry. Its
 equiv check proved the ECO netlist against the patched RTL's synthesized
 netlist with scan listed as inserted, and its rtl check against the
-patched RTL. release 1.2's own checks of the final layout passed on the
+patched RTL. Release 1.2's own checks of the final layout passed on the
 ECO layout (``make eco-signoff`` runs them): the shift run through all 16
 chains, the four-state reset run (no unknown control output after reset,
 one micro-op issued and retired), the clock report at three corners

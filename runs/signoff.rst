@@ -439,3 +439,38 @@ ECO layout with the folders of ``make eco-signoff``, passed as well:
 scan shift, the four-state reset run, the clock report at three corners,
 SLVT share, utilization, the drop maps and split, the hand-off and its
 view checks.
+
+13. Clean make signoff of 556559b, run clean14
+==============================================
+
+``make signoff`` was then run from a fresh clone of commit 556559b,
+with ``build/`` a link to an empty folder, at the default thread count.
+It rebuilt release 1.2 (synthesized netlist and final DEF byte for byte
+equal to the working build's), ran release 1.2's full sign-off without
+``--record`` and its project scripts, then ECO 1 (final DEF equal to the
+working build's), its views, its full sign-off without ``--record`` and
+its project scripts. It exited 0 after 8,414 s; the two sign-off runs
+took 3,209 s and 2,796 s. Its closing lines were these.
+
+.. code-block:: text
+
+   SIGNOFF PASS viq: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+   SIGN-OFF SCRIPTS PASS (release 1.2's checks and the tests of every own check)
+   SIGNOFF PASS viq_eco1: 31 passed; not applicable: antenna, levels, faults
+   SCAN CHECK PASS
+   XPROP PASS
+   CLOCK REPORT PASS (slow, typical, fast)
+   VT SHARE PASS: SLVT 3.4% of 67688 cells, limit 25%
+   UTILIZATION PASS: routed 56.3%, target 54%, at most 57%
+   HANDOFF CHECKS PASS
+   VIEW COMPARE PASS
+   ECO 1 SIGN-OFF SCRIPTS PASS
+   SIGN-OFF SCRIPTS PASS
+   make signoff exit 0, wall 8414 s
+
+The clone stood where the lock could not be found when release 1.2's run
+began, so its lock check was not applicable. With the lock reachable
+beside the clone, ``signoff run signoff/viq.toml --only lock`` on the same
+build passed, and ECO 1's run passed its lock check. Both record checks
+passed against ``signoff.csv`` (levels ``viq`` and ``viq_eco1``), and both
+rebuilt checks passed on the committed views.
