@@ -304,3 +304,21 @@ register files, in um2. A dash marks a figure that the run does not give.
      - 0
      - 9,966 (all cells)
      - ``eco1.rst``, ``bench.rst``
+   * - Clean ``make signoff`` of 556559b, run clean14 (releases 1.2 and 1.3)
+     - sign-off
+     - +30.1
+     - 0
+     - +8.5 (ECO 1), +8.2 (1.2)
+     - -
+     - 0
+     - 9,966 (all cells)
+     - ``signoff.rst``
+   * - release_eco1: ``--release`` of ECO 1 on the clean14 build
+     - sign-off
+     - +30.1
+     - 0
+     - +8.5
+     - -
+     - 0
+     - 9,966 (all cells)
+     - ``signoff.rst``

@@ -474,3 +474,14 @@ beside the clone, ``signoff run signoff/viq.toml --only lock`` on the same
 build passed, and ECO 1's run passed its lock check. Both record checks
 passed against ``signoff.csv`` (levels ``viq`` and ``viq_eco1``), and both
 rebuilt checks passed on the committed views.
+
+14. Release 1.3, run release_eco1
+=================================
+
+``signoff run signoff/viq_eco1.toml --release`` was then run on the
+``clean14`` build (``build/signoff/release_eco1``, 2,821 s). It gave
+SIGNOFF PASS with 31 passed and ``release`` true in its report, with
+nothing open or pending. The main bench alone reached 100% of lines and
+branches and caught 27 of 30 and 19 of 20 mutants, with survivors 4, 5,
+23 and 94 (``bench.rst``, sections 6.2 and 7.3; 23 is caught by the
+extra deep run, which does not count at a release).
