@@ -78,7 +78,7 @@ module viq_dispatch
   localparam int BUSY_N   = 1 << VTAG_W;
   localparam int CREDIT_W = CQ_IDX_W + 2;
 
-  localparam logic [63:0] ID_VALUE = CFG_ID_BASE | 64'(DEPTH);
+  localparam logic [63:0] ID_VALUE = CFG_ID_BASE | {48'b0, CFG_REVISION, 8'b0} | 64'(DEPTH);
 
   // ------------------------------------------------------------------------
   // Pin registers
@@ -371,7 +371,14 @@ module viq_dispatch
     end
   end
 
-  assign issue_enable = ctrl_q;
+  // A disabled bank still selects once disp_ready has been low for two
+  // cycles in a row, so that micro-ops waiting on it can never hold the
+  // link, and the enabling write, closed. A single low cycle is credit
+  // pacing and releases nothing.
+  logic                                  stalled;
+
+  assign stalled      = ~disp_ready & ~accepted_q;
+  assign issue_enable = ctrl_q | {NUM_BANKS{stalled}};
 
   // Lane 1 reads after lane 0's write
   always_comb begin

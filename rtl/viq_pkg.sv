@@ -39,6 +39,7 @@ package viq_pkg;
   localparam logic [7:0]  CFG_ADDR_ID   = 8'h00;
   localparam logic [7:0]  CFG_ADDR_CTRL = 8'h01;
   localparam logic [63:0] CFG_ID_BASE   = 64'h5649_5131_0000_0000;
+  localparam logic [7:0]  CFG_REVISION  = 8'h01;
   localparam logic [3:0]  CTRL_RESET    = 4'hf;
 
 endpackage

@@ -145,6 +145,7 @@ package viq_ref_model_pkg;
 
     bit [127:0]          busy;
     bit [3:0]            ctrl;
+    bit                  ready_q;
     viq_outputs_t        out;
 
     // Seen by the testbench
@@ -155,6 +156,11 @@ package viq_ref_model_pkg;
     int                  alloc_uop[2];
     int                  grants;
     string               protocol_note;
+
+    // Issue stages of grants that a stalled link released from a disabled bank
+    bit                  released1[NUM_BANKS];
+    bit                  released2[NUM_BANKS];
+    bit                  released_out[NUM_BANKS];
 
     function new();
       rst_known = 0;
@@ -171,6 +177,9 @@ package viq_ref_model_pkg;
       for (int b = 0; b < NUM_BANKS; b++) begin
         stage1[b] = '0;
         stage2[b] = '0;
+        released1[b] = 0;
+        released2[b] = 0;
+        released_out[b] = 0;
       end
       for (int i = 0; i < CQ_DEPTH; i++) begin
         cq_valid[i] = 0;
@@ -186,6 +195,7 @@ package viq_ref_model_pkg;
       cq_stop = 0;
       busy = '0;
       ctrl = CTRL_RESET;
+      ready_q = 0;
       out = '0;
       for (int t = 0; t < 256; t++) tag_refs[t] = 0;
       alloc_valid[0] = 0;
@@ -229,7 +239,7 @@ package viq_ref_model_pkg;
     endfunction
 
     function bit [63:0] read_register(bit [7:0] address);
-      if (address == CFG_ADDR_ID) return CFG_ID_BASE | 64'(DEPTH);
+      if (address == CFG_ADDR_ID) return 64'h5649_5131_0000_0100 + 64'(DEPTH);
       if (address == CFG_ADDR_CTRL) return {60'b0, ctrl};
       return '0;
     endfunction
@@ -260,6 +270,8 @@ package viq_ref_model_pkg;
       int                 retired;
       int                 oldest_killed;
       int                 idx;
+      bit                 stalled;
+      bit                 released_next[NUM_BANKS];
 
       // The reset pin register holds no known value before the first edge,
       // so that edge is not judged
@@ -330,17 +342,21 @@ package viq_ref_model_pkg;
         end else begin
           stage2[b] = '0;
         end
+        released_next[b] = next.iss[b].valid && released2[b];
+        released2[b] = stage2[b].valid && released1[b];
         grant[b] = '0;
         granted_at[b] = -1;
       end
 
-      // Select, oldest ready entry of each bank
+      // Select, oldest ready entry of each bank. A disabled bank selects
+      // too once disp_ready has been low for two cycles in a row.
+      stalled = !out.disp_ready && !ready_q;
       foreach (entries[i]) begin
         automatic entry_t e = entries[i];
         automatic bit ok = 1;
         if (e.granted || granted_at[e.bank] >= 0) continue;
         if (flush || (e.mask & kill) != 0) continue;
-        if (!ctrl[e.bank]) continue;
+        if (!ctrl[e.bank] && !stalled) continue;
         for (int s = 0; s < 3; s++)
           if (!e.src_ready[s] && !vc_wakes(src_of(e.payload, s))) ok = 0;
         if (!e.captured) ok = 0;
@@ -358,6 +374,7 @@ package viq_ref_model_pkg;
           grants++;
         end
         stage1[b] = grant[b];
+        released1[b] = grant[b].valid && !ctrl[b];
       end
 
       // Entries: free, kill, wake, capture, resolve
@@ -518,7 +535,9 @@ package viq_ref_model_pkg;
       pin               = in;
       pin.disp[0].valid = in.disp[0].valid && out.disp_ready;
       pin.disp[1].valid = in.disp[1].valid && out.disp_ready;
+      ready_q           = out.disp_ready;
       out               = next;
+      released_out      = released_next;
       rst_q             = in.rst_n;
     endfunction
 

@@ -288,7 +288,7 @@ module tb_top;
   // Sequence
   // ------------------------------------------------------------------------
 
-  localparam logic [63:0] ID_WORD = CFG_ID_BASE | 64'd24;
+  localparam logic [63:0] ID_WORD = 64'h5649_5131_0000_0100 + 64'd24;
 
   initial begin
     retire_t expected [$];
@@ -339,12 +339,15 @@ module tb_top;
     lane1(2'd0, 1'b1, make_payload(0, 3'b000, 0, 7'd0, 7'd0, 32'h1), 1'b0, 64'h0, '0, 16'h0, 7'd0);
     transfer();
 
-    // D waits in bank 3 until the bank is enabled again
+    // D waits in bank 3 while the link stays open, until the bank is enabled again
     lane0(2'd3, 1'b0, make_payload(0, 3'b000, 0, 7'd0, 7'd0, 32'h0), 1'b0, 64'h2222_0000_0000_00d0, '0, 16'h000d, 7'd6);
     transfer();
     issued_d = issued.size();
-    idle(10);
-    expect_that(issued.size() == issued_d, "bank 3 issued while disabled");
+    repeat (10) begin
+      expect_that(disp_ready, "disp_ready low while bank 3 is disabled");
+      idle(1);
+    end
+    expect_that(issued.size() == issued_d, "bank 3 issued while disabled with disp_ready high");
     lane0(2'd0, 1'b1, make_payload(0, 3'b000, 1, 7'd0, 7'd0, 32'h1), 1'b0, 64'hf, '0, 16'h0, 7'd0);
     transfer();
     idle(16);
