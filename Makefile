@@ -16,6 +16,10 @@ export PDK_ROOT  ?= /opt/pdk
 DESIGN  = design.json
 SIGNOFF = signoff/viq.toml
 
+# One layout serves both speed grades and is built and repaired at the
+# faster one. The constraints read the period from the environment.
+export CORE_PERIOD_PS ?= 1000
+
 # RTL in the order that design.json gives
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
 ifeq ($(strip $(RTL_FILES)),)
@@ -42,6 +46,7 @@ FORCE:
 # --------------------------------------------------------------------------
 
 include $(wildcard tools/*.mk)
+HASH_TEXT_synth += period $(CORE_PERIOD_PS)
 -include flow/flow.mk
 -include tb/bench.mk
 -include model/model.mk

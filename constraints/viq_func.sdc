@@ -6,7 +6,16 @@
 # Core clock (ps and fF throughout)
 # --------------------------------------------------------------------------
 
-create_clock -name core_clk -period 1111 [get_ports clk]
+# Period of the speed grade. The sign-off mode or the build gives
+# CORE_PERIOD_PS (1000 for the 1.0 GHz grade), and 1111 (900 MHz) stands
+# where neither does.
+if {[info exists ::env(CORE_PERIOD_PS)]} {
+  set core_period $::env(CORE_PERIOD_PS)
+} else {
+  set core_period 1111
+}
+
+create_clock -name core_clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 33 [get_clocks core_clk]
 set_clock_uncertainty -hold  8  [get_clocks core_clk]
 

@@ -28,7 +28,7 @@ STAGE_SOURCES_7_cts := flow/scan_order.tcl
 define stage
 $(PNR_DIR)/$(1).sum: $(3) FORCE
 	@mkdir -p $$(@D)
-	@{ md5sum $(2) $(STAGE_SOURCES_$(1)) $(3) $(FLOW_SETTINGS) $(SDC_FILE); echo "$(PLATFORM_DIR)"; } > $$@.new
+	@{ md5sum $(2) $(STAGE_SOURCES_$(1)) $(3) $(FLOW_SETTINGS) $(SDC_FILE); echo "$(PLATFORM_DIR) period $(CORE_PERIOD_PS)"; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(if $(4),$(4),$(PNR_DIR)/$(1).def): $(PNR_DIR)/$(1).sum
