@@ -80,10 +80,10 @@ set target_util      0.54
 set area_growth      1.15
 set aspect_ratio     1.5
 set core_margin      2.16
-# Release 1.2 sizes the core from its own netlist by the 54% rule. A
-# width and height here keep a given core instead, as releases 1.0 and
-# 1.1 kept 117.072 x 177.120 um.
-set core_outline     {}
+# Release 1.2 sized the core from its own netlist by the 54% rule, and
+# both speed grades keep that core, so that the abstract does not change.
+# An empty list sizes the core from the netlist again.
+set core_outline     {115.344 174.960}
 set tap_master       TAPCELL_ASAP7_75t_L
 set tap_distance     25
 set tap_min_row      14.0

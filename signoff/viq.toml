@@ -25,9 +25,12 @@ gds   = "$layout/final.gds"
 # Modes
 # --------------------------------------------------------------------------
 
+# One layout serves both grades. The functional constraints take the
+# period of the grade from CORE_PERIOD_PS.
 [[mode]]
 name = "func"
 sdc  = ["constraints/viq_func.sdc"]
+vars = { CORE_PERIOD_PS = "1111" }
 
 [[mode]]
 name = "shift"
@@ -66,32 +69,32 @@ committed = "views/viq_*.lib"
 built     = "build/handoff/lib/viq_*.lib"
 
 # --------------------------------------------------------------------------
-# Goals of release 1.2
+# Goals of the 900 MHz grade
 # --------------------------------------------------------------------------
 
-# Workload power at TT, no more than release 1.1's 38.98 mW
+# Workload power at TT, no more than releases 1.1 to 1.3's 38.98 mW
 [[goal]]
 figure = "power_mw"
 max    = 38.98
 
-# Die of the core sized from release 1.2's netlist (119.664 x 179.280 um)
+# Release 1.2's die (119.664 x 179.280 um)
 [[goal]]
 figure = "die_area_um2"
 max    = 21454
 
 # --------------------------------------------------------------------------
-# Extra testbench run
+# Extra testbench runs
 # --------------------------------------------------------------------------
 
-# Sign-off takes twelve runs of the main bench, so the bank-fill run
-# stands here with the same bench. Seed 10 of the deep run is the lowest
-# seed that catches a lost term of the age pick between rows 6 and 11 of
-# bank 1, which the twelve runs miss.
+# Sign-off takes twelve runs of the main bench, so the bank-fill run and
+# the stalled-link run stand here with the same bench. Seed 10 of the deep
+# run is the lowest seed that catches a lost term of the age pick between
+# rows 6 and 11 of bank 1, which the twelve runs miss.
 [[extra_bench]]
 top      = "viq_tb"
 files    = ["models/fakeregfile_32x46.v", "models/fakeregfile_64x64.v", "models/ICGx2_ASAP7_75t_L.v",
             "tb/viq_ref_model.sv", "tb/viq_tb_if.sv", "tb/viq_bench.sv", "tb/viq_tb.sv"]
-plusargs = ["+test=directed_e", "+test=deep +seed=10"]
+plusargs = ["+test=directed_e", "+test=deep +seed=10", "+test=directed_f"]
 
 # --------------------------------------------------------------------------
 # Scan
