@@ -72,6 +72,34 @@ $(PNR_DIR)/reports/timing_%.rpt: $(PNR_DIR)/final.def flow/timing_report.tcl $(F
 	    || { tail -n 40 $(PNR_DIR)/timing_$*.log; echo "timing at $* failed, see $(PNR_DIR)/timing_$*.log"; exit 1; }
 
 # --------------------------------------------------------------------------
+# Setup by path class, slow corner
+# --------------------------------------------------------------------------
+
+# Before repair (with each class's worst path also in LVT), after repair,
+# after the clock tree and on the extracted final layout, with scan_en held
+# low as sign-off holds it. The scan_en report leaves it free after repair,
+# as the flow times it.
+CLASS_REPORTS := $(foreach stage,place repaired cts final scan_en,$(PNR_DIR)/reports/classes_$(stage).rpt)
+
+CLASS_STAGE_place    = 5_scan_stitch.def
+CLASS_STAGE_repaired = 6_detail_place.def
+CLASS_STAGE_cts      = 7_cts.def
+CLASS_STAGE_final    = final.def
+CLASS_STAGE_scan_en  = 6_detail_place.def
+CLASS_ENV_place      = CLASS_LVT=1
+CLASS_ENV_cts        = CLASS_PROPAGATED=1
+CLASS_ENV_final      = CLASS_PROPAGATED=1 CLASS_SPEF=$(PNR_DIR)/reports/$(DESIGN_NAME).slow.spef
+CLASS_ENV_scan_en    = CLASS_SCAN_FREE=1
+
+$(PNR_DIR)/reports/classes_final.rpt: $(PNR_DIR)/reports/timing_slow.rpt
+
+$(PNR_DIR)/reports/classes_%.rpt: $$(PNR_DIR)/$$(CLASS_STAGE_$$*) scripts/timing_classes.tcl $(FLOW_SETTINGS) $(SDC_FILE)
+	@mkdir -p $(@D)
+	@STAGE_IN=$< CLASS_OUT=$@ $(CLASS_ENV_$*) $(PNR_ENV) $(PNR_RUN) scripts/timing_classes.tcl > $(PNR_DIR)/classes_$*.log 2>&1 \
+	    || { tail -n 40 $(PNR_DIR)/classes_$*.log; echo "class timing of $* failed, see $(PNR_DIR)/classes_$*.log"; exit 1; }
+	@sed -n '1,/^other/p' $@
+
+# --------------------------------------------------------------------------
 # GDS
 # --------------------------------------------------------------------------
 
@@ -173,7 +201,7 @@ $(PNR_DIR)/lib/.done: scripts/strip_macro_power.py
 # Targets
 # --------------------------------------------------------------------------
 
-.PHONY: floorplan pdn place pnr ir-estimate check-floorplan test-check-floorplan \
+.PHONY: floorplan pdn place pnr ir-estimate check-floorplan test-check-floorplan timing-classes timing-classes-placed \
         check-sources test-check-sources \
         layout-picture macro-power-libs cts route eco timing gds final \
         hold-buffers hold-buffers-cts test-hold-buffers unit-cells FORCE
@@ -197,6 +225,8 @@ macro-power-libs: $(PNR_DIR)/lib/.done
 hold-buffers: $(PNR_DIR)/reports/hold_buffers.rpt
 hold-buffers-cts: $(PNR_DIR)/reports/hold_buffers_cts.rpt
 unit-cells: $(PNR_DIR)/reports/units_synth.rpt $(PNR_DIR)/reports/units_final.rpt
+timing-classes: $(CLASS_REPORTS)
+timing-classes-placed: $(PNR_DIR)/reports/classes_place.rpt $(PNR_DIR)/reports/classes_repaired.rpt
 
 # The check must reject the layout edited by the bad case
 test-check-floorplan: $(PNR_DIR)/6_detail_place.def
