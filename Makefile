@@ -13,8 +13,9 @@ THREADS          ?= 4
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT  ?= /opt/pdk
 
-DESIGN  = design.json
-SIGNOFF = signoff/viq.toml
+DESIGN       = design.json
+SIGNOFF      = signoff/viq.toml
+SIGNOFF_1GHZ = signoff/viq_1ghz.toml
 
 # One layout serves both speed grades and is built and repaired at the
 # faster one. The constraints read the period from the environment.
@@ -52,7 +53,7 @@ HASH_TEXT_synth += period $(CORE_PERIOD_PS)
 -include model/model.mk
 -include signoff.mk
 -include handoff.mk
-include $(wildcard eco/*.mk)
+include tests/override.mk
 
 # Products of the layout flow, unless flow/flow.mk names others
 PLACED_DEF     ?= build/pnr/6_detail_place.def
@@ -68,31 +69,27 @@ endif
 # the flow makes at run time.
 SIGNOFF_VIEWS = $(PNR_DIR)/lib/.done
 
+# The layout is built at 1.0 GHz, so its early check takes that grade.
 early: $(PLACED_DEF) $(SIGNOFF_VIEWS)
-	signoff run $(SIGNOFF) --early $(PLACED_DEF)
+	signoff run $(SIGNOFF_1GHZ) --early $(PLACED_DEF) -j $(THREADS) --out build/signoff/early
 
 bench: $(SIGNOFF_VIEWS)
-	signoff run $(SIGNOFF) --only lock,design,bench
+	signoff run $(SIGNOFF) --only lock,design,bench -j $(THREADS)
 
 # --------------------------------------------------------------------------
 # Continuous integration
 # --------------------------------------------------------------------------
 
-# The function that ships is ECO 1's, so its configuration runs the
-# testbench with coverage and mutants. Release 1.2's RTL and testbench are
-# locked and unchanged, and its configuration is held to the lock and its
-# design description; its layout flow runs through placement as before.
-CI_CHECKS     = lock,design
-ECO_CI_CHECKS = lock,design,bench,coverage,mutants
+# The two grades share one function, so the testbench, coverage and mutants
+# run once, on the 1.0 GHz configuration.
+ci-signoff-1ghz: $(SIGNOFF_VIEWS)
+	signoff run $(SIGNOFF_1GHZ) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci_1ghz
 
 ci-signoff: $(SIGNOFF_VIEWS)
-	signoff run $(SIGNOFF) --only $(CI_CHECKS)
+	signoff run $(SIGNOFF) --only lock,design -j $(THREADS) --out build/signoff/ci_viq
 
-eco-ci-signoff: $(SIGNOFF_VIEWS) eco-sources
-	signoff run $(ECO_SIGNOFF) --only $(ECO_CI_CHECKS) --out $(ECO_SIGNOFF_OUT)_ci
-
-ci: ci-signoff eco-ci-signoff place equiv early check-floorplan check-sources test-check-sources \
-    test-hold-buffers test-full-bank test-unit-bank test-eco-compare-views
+ci: ci-signoff-1ghz ci-signoff place equiv early check-floorplan check-sources test-check-sources \
+    test-hold-buffers test-full-bank test-unit-bank test-stall test-override-mutants
 
 # --------------------------------------------------------------------------
 # Testbench checks
@@ -118,7 +115,7 @@ CLEAN_DIRS += build/synth build/pnr build/equiv build/stamps build/signoff
 clean:
 	rm -rf $(CLEAN_DIRS)
 
-.PHONY: synth synth-sizes floorplan place check-floorplan equiv early bench ci ci-signoff eco-ci-signoff clean \
+.PHONY: synth synth-sizes floorplan place check-floorplan equiv early bench ci ci-signoff ci-signoff-1ghz clean \
         test-full-bank test-unit-bank
 
 # --------------------------------------------------------------------------

@@ -210,13 +210,18 @@ test-ir-maps:
 # --------------------------------------------------------------------------
 
 SIGNOFF_CHECKS = check-floorplan check-sources scan-shift xprop clock-report vt-share \
-                 utilization ir-maps ir-layers handoff handoff-checks test-signoff-scripts
+                 utilization ir-maps ir-layers handoff handoff-checks hold-buffers test-signoff-scripts
 
-# Every check runs even after a failure, so that one run lists them all.
-# Release 1.2 is signed off first, then ECO 1 on its final layout.
+# Both grades are signed off on the one layout, each into its own folder,
+# and every check runs even after a failure, so that one run lists them all.
 # The LEF and Liberty views are built first, since sign-off compares them
 # with the committed copies. The drop maps and the rest of the hand-off
-# read the sign-off run's files.
+# read the 900 MHz run's files.
+SIGNOFF_GRADES = $(SIGNOFF) $(SIGNOFF_1GHZ)
+
+# A whole run has the machine to itself
+SIGNOFF_JOBS ?= 12
+
 # The pictures and drop tables need numpy and matplotlib
 python-modules:
 	@$(PYTHON) -c 'import numpy, matplotlib' \
@@ -224,16 +229,18 @@ python-modules:
 
 signoff: python-modules final $(PNR_DIR)/lib/.done handoff-views
 	@mkdir -p $(CHECK_DIR)
-	@failed=""; start=$$(date +%s); \
-	signoff run $(SIGNOFF) > $(CHECK_DIR)/signoff.log 2>&1 || failed="signoff"; \
-	tail -n 1 $(CHECK_DIR)/signoff.log; \
-	echo "sign-off run took $$(( $$(date +%s) - start )) s"; \
+	@failed=""; \
+	for config in $(SIGNOFF_GRADES); do \
+	  level=$$(basename $$config .toml); start=$$(date +%s); \
+	  signoff run $$config -j $(SIGNOFF_JOBS) --out build/signoff/$$level > $(CHECK_DIR)/signoff_$$level.log 2>&1 \
+	    || failed="$$failed signoff-$$level"; \
+	  tail -n 1 $(CHECK_DIR)/signoff_$$level.log; \
+	  echo "sign-off run of $$level took $$(( $$(date +%s) - start )) s"; \
+	done; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  echo "== $$check"; \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
-	echo "== ECO 1"; \
-	$(MAKE) --no-print-directory eco-signoff || failed="$$failed eco-signoff"; \
 	if [ -n "$$failed" ]; then echo "SIGN-OFF FAIL:$$failed"; exit 1; fi; \
 	echo "SIGN-OFF SCRIPTS PASS"
 
