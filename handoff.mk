@@ -12,8 +12,16 @@ HANDOFF_IR        ?= $(IR_DIR)
 CLEAN_DIRS += $(HANDOFF_DIR)
 
 HANDOFF_CORNERS := slow typical fast
-HANDOFF_MODES   := func shift
+HANDOFF_MODES   := func func_1ghz shift
 HANDOFF_SDC     := constraints/viq_func.sdc
+
+# Each speed grade gets its own stand-alone functional constraints, from
+# the one body with the grade's period
+HANDOFF_SDC_SOURCE_func      = constraints/viq_func.sdc
+HANDOFF_SDC_SOURCE_func_1ghz = constraints/viq_func.sdc
+HANDOFF_SDC_SOURCE_shift     = constraints/viq_shift.sdc
+HANDOFF_SDC_PERIOD_func      = CORE_PERIOD_PS=1111
+HANDOFF_SDC_PERIOD_func_1ghz = CORE_PERIOD_PS=1000
 HANDOFF_PYTHON  ?= python3
 
 # The views name the last commit that changed an input of the layout, and
@@ -103,10 +111,10 @@ $(HANDOFF_DIR)/lib/viq_%.lib: $(HANDOFF_DIR)/spef/viq.%.spef $(HANDOFF_VIEW_SDC)
 
 # The copy is read back in a fresh session and must give the timer the
 # same constraints as the original.
-$(HANDOFF_DIR)/sdc/viq_%.sdc: constraints/viq_%.sdc $(HANDOFF_SPEFS) $(HANDOFF_DB) \
+$(HANDOFF_DIR)/sdc/viq_%.sdc: $$(HANDOFF_SDC_SOURCE_$$*) $(HANDOFF_SPEFS) $(HANDOFF_DB) \
         scripts/handoff_sdc.tcl scripts/check_views_sdc.tcl
-	$(call handoff_run,scripts/handoff_sdc.tcl,$(HANDOFF_WORK)/sdc_$*.log,SDC_FILE=$< HANDOFF_OUT=$@ HANDOFF_SPEF_DIR=$(HANDOFF_DIR)/spef)
-	@status=0; $(HANDOFF_ENV) HANDOFF_SPEF_DIR=$(HANDOFF_DIR)/spef VIEW_SDC=$@ \
+	$(call handoff_run,scripts/handoff_sdc.tcl,$(HANDOFF_WORK)/sdc_$*.log,$(HANDOFF_SDC_PERIOD_$*) SDC_FILE=$< HANDOFF_OUT=$@ HANDOFF_SPEF_DIR=$(HANDOFF_DIR)/spef)
+	@status=0; $(HANDOFF_ENV) $(HANDOFF_SDC_PERIOD_$*) HANDOFF_SPEF_DIR=$(HANDOFF_DIR)/spef VIEW_SDC=$@ \
 	    VIEW_TIMER_SDC=$(HANDOFF_WORK)/viq_$*.timer.sdc $(PNR_RUN) scripts/check_views_sdc.tcl \
 	    > $(HANDOFF_WORK)/check_sdc_$*.log 2>&1 || status=$$?; \
 	grep -h '^  \|^VIEW CHECK' $(HANDOFF_WORK)/check_sdc_$*.log || echo "VIEW CHECK FAIL: no verdict in $(HANDOFF_WORK)/check_sdc_$*.log"; \

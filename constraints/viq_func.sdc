@@ -6,14 +6,9 @@
 # Core clock (ps and fF throughout)
 # --------------------------------------------------------------------------
 
-# Period of the speed grade. The sign-off mode or the build gives
-# CORE_PERIOD_PS (1000 for the 1.0 GHz grade), and 1111 (900 MHz) stands
-# where neither does.
-if {[info exists ::env(CORE_PERIOD_PS)]} {
-  set core_period $::env(CORE_PERIOD_PS)
-} else {
-  set core_period 1111
-}
+# Period of the speed grade, which the sign-off mode or the build sets:
+# 1111 ps for 900 MHz and 1000 ps for 1.0 GHz
+set core_period $::env(CORE_PERIOD_PS)
 
 create_clock -name core_clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 33 [get_clocks core_clk]

@@ -13,7 +13,7 @@ set_thread_count $thread_count
 set work $::env(HANDOFF_WORK)
 file mkdir $work
 set sdc  $::env(SDC_FILE)
-set name [file rootname [file tail $sdc]]
+set name [file rootname [file tail $::env(HANDOFF_OUT)]]
 
 # The hand-off copy is for sign-off's view of the layout: the clock tree is
 # built and scan_en is held by the mode.
@@ -101,6 +101,10 @@ proc resolve {text} {
             }
             continue
         }
+        if {[regexp {^set\s+(\w+)\s+\$::env\((\w+)\)$} $words -> variable name]} {
+            lappend lines "[string range $body 0 [expr {[indent_of $body] - 1}]]set $variable $::env($name)"
+            continue
+        }
         if {[regexp {mean_arrival|clock_arrival|::} $words]} {
             error "cannot resolve: $words"
         }
@@ -120,7 +124,8 @@ if {![string match "# =*" [lindex $banner 0]] || ![string match "# =*" [lindex $
 }
 set note [list \
     "" \
-    "# Hand-off copy of [file tail $sdc] for the routed layout (commit $::env(HANDOFF_COMMIT))," \
+    "# Hand-off copy of [file tail $sdc][expr {[string match {*core_period*} $lines] ? " at a core clock period of $::env(CORE_PERIOD_PS) ps" : ""}]" \
+    "# for the routed layout (commit $::env(HANDOFF_COMMIT))," \
     "# written by scripts/handoff_sdc.tcl. The reference register of the port" \
     "# budgets, the propagated clock and the mode are resolved, so the file" \
     "# needs no helper."]
