@@ -75,7 +75,8 @@ $(PNR_DIR)/reports/timing_%.rpt: $(PNR_DIR)/final.def flow/timing_report.tcl $(F
 # Setup by path class, slow corner
 # --------------------------------------------------------------------------
 
-# Before repair (with each class's worst path also in LVT), after repair,
+# Every endpoint within 400 ps of failing, by the start point of its worst
+# path. Before repair (with each class's worst path also in LVT), after repair,
 # after the clock tree and on the extracted final layout, with scan_en held
 # low as sign-off holds it. The scan_en report leaves it free after repair,
 # as the flow times it.
@@ -97,7 +98,7 @@ $(PNR_DIR)/reports/classes_%.rpt: $$(PNR_DIR)/$$(CLASS_STAGE_$$*) scripts/timing
 	@mkdir -p $(@D)
 	@STAGE_IN=$< CLASS_OUT=$@ $(CLASS_ENV_$*) $(PNR_ENV) $(PNR_RUN) scripts/timing_classes.tcl > $(PNR_DIR)/classes_$*.log 2>&1 \
 	    || { tail -n 40 $(PNR_DIR)/classes_$*.log; echo "class timing of $* failed, see $(PNR_DIR)/classes_$*.log"; exit 1; }
-	@sed -n '1,/^other/p' $@
+	@sed -n '1,/^override path/p' $@
 
 # --------------------------------------------------------------------------
 # GDS

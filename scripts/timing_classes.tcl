@@ -61,7 +61,9 @@ proc class_of {start end} {
 # Worst path of every endpoint up to the margin
 # --------------------------------------------------------------------------
 
-set margin [expr {[info exists ::env(CLASS_MARGIN)] ? $::env(CLASS_MARGIN) : 60.0}]
+# The margin is wide enough that every class shows its worst path
+
+set margin [expr {[info exists ::env(CLASS_MARGIN)] ? $::env(CLASS_MARGIN) : 400.0}]
 set paths [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
                -slack_max $margin -sort_by_slack]
 
@@ -103,6 +105,20 @@ puts $report [format "%-16s %10s %8s %10s %8s" class worst failing tns within]
 foreach {name side pattern} $classes {
     set shown [expr {[info exists worst($name)] ? [format %.1f $worst($name)] : "-"}]
     puts $report [format "%-16s %10s %8d %10.1f %8d" $name $shown $count($name) $total($name) $within($name)]
+}
+close $report
+
+# The dispatch override's own worst path, since its registers also drive
+# the disp_ready port and the class counts an endpoint only by its worst
+set override_cells [get_cells -quiet {u_dispatch.disp_ready$* u_dispatch.accepted_q$*}]
+set override_path [lindex [find_timing_paths -path_delay max -from $override_cells -to [all_registers -data_pins]] 0]
+set report [open $out_file a]
+if {$override_path eq ""} {
+    puts $report "\noverride path to registers: none found"
+} else {
+    puts $report [format "\noverride path to registers: %.1f ps, %s to %s" [get_property $override_path slack] \
+                      [get_full_name [get_property $override_path startpoint]] \
+                      [get_full_name [get_property $override_path endpoint]]]
 }
 close $report
 
