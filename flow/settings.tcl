@@ -264,10 +264,11 @@ set leaf_gate_span      25.0
 set branch_tolerance    8
 set balance_passes      8
 
-# Limits at every register and macro clock pin (ps)
+# Limits at every register and macro clock pin (ps). The port registers
+# keep within 5% of the faster grade's period.
 set insertion_limit     350
 set skew_limit          80
-set port_spread_limit   55
+set port_spread_limit   50
 set clock_slew_limit    60
 
 # Hold margin over the 8 ps uncertainty, at every corner (ps)
