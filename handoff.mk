@@ -6,8 +6,12 @@ HANDOFF_DIR       ?= build/handoff
 HANDOFF_LAYOUT    ?= $(PNR_DIR)
 HANDOFF_WORK      ?= $(PNR_DIR)/handoff_work
 HANDOFF_CHECK_DIR ?= $(PNR_DIR)/handoff_checks
-HANDOFF_RUN       ?= $(SIGNOFF_OUT)
-HANDOFF_IR        ?= $(IR_DIR)
+
+# Sign-off run of each speed grade, whose drop tables, maps and activity
+# go to the grade's own folder of the hand-off
+HANDOFF_GRADES     := 900mhz 1ghz
+HANDOFF_RUN_900mhz ?= $(SIGNOFF_OUT)
+HANDOFF_RUN_1ghz   ?= $(SIGNOFF_OUT_1GHZ)
 
 CLEAN_DIRS += $(HANDOFF_DIR)
 
@@ -124,14 +128,24 @@ $(HANDOFF_DIR)/sdc/viq_%.sdc: $$(HANDOFF_SDC_SOURCE_$$*) $(HANDOFF_SPEFS) $(HAND
 # Hand-off
 # --------------------------------------------------------------------------
 
-# Drop tables, maps and activity come from the sign-off run, which reads
-# the views, so they are collected after it.
+# Drop tables, maps and activity come from the sign-off runs, which read
+# the views, so they are collected after them. The voltage tables are
+# taken from the run's own folder, since only its report names the DEF.
 handoff: $(HANDOFF_FILES) $(HANDOFF_DEF)
-	$(HANDOFF_PYTHON) scripts/handoff_signoff.py --run $(HANDOFF_RUN) --ir $(HANDOFF_IR) --layout-def $(HANDOFF_DEF) \
+	$(HANDOFF_PYTHON) scripts/handoff_signoff.py --layout-def $(HANDOFF_DEF) \
+	    $(foreach grade,$(HANDOFF_GRADES),--grade $(grade) $(HANDOFF_RUN_$(grade)) $(HANDOFF_RUN_$(grade))/ir) \
 	    --before-maps runs/ir_before_VDD.png runs/ir_before_VSS.png \
 	    --before-tables runs/ir_before_VDD.csv runs/ir_before_VSS.csv \
 	    --out $(HANDOFF_DIR) --status $(HANDOFF_WORK)/signoff.json
 	$(HANDOFF_PYTHON) scripts/handoff_manifest.py $(HANDOFF_DIR) $(HANDOFF_WORK)/signoff.json $(HANDOFF_COMMIT)
+
+# Only the run that read the layout is taken, and nothing of an earlier
+# hand-off is kept
+test-handoff-grades:
+	@rm -rf $(CHECK_DIR)/handoff_grades
+	$(HANDOFF_PYTHON) tests/cases/handoff_grades.py $(CHECK_DIR)/handoff_grades \
+	    > $(CHECK_DIR)/handoff_grades.log 2>&1 || { cat $(CHECK_DIR)/handoff_grades.log; exit 1; }
+	@grep '^FAULT\|^HANDOFF GRADES' $(CHECK_DIR)/handoff_grades.log
 
 handoff-views: $(HANDOFF_VIEWS)
 
@@ -202,4 +216,4 @@ test-handoff-checks: $(HANDOFF_VIEWS) $(HANDOFF_CHECK_DIR)/block_slow.tsv $(HAND
 	@$(call view_fault,changed-arc,VIEW_LIB=$(HANDOFF_FAULTS)/changed-arc/viq_slow.lib VIEW_FIGURES=$(HANDOFF_CHECK_DIR)/block_slow.tsv $(VIEW_TIMING_CHECK),$(HANDOFF_DIR)/lib/viq_slow.lib,$(HANDOFF_FAULTS)/changed-arc.log,wb_p0_valid setup)
 	@echo "the view checks rejected all four faulty views"
 
-.PHONY: handoff handoff-views update-views handoff-checks test-handoff-checks
+.PHONY: handoff test-handoff-grades handoff-views update-views handoff-checks test-handoff-checks

@@ -2,8 +2,9 @@
 # signoff.mk : full sign-off run and the project's own checks
 # ==========================================================================
 
-CHECK_DIR      = build/checks
-SIGNOFF_OUT    = build/signoff/viq
+CHECK_DIR        = build/checks
+SIGNOFF_OUT      = build/signoff/viq
+SIGNOFF_OUT_1GHZ = build/signoff/viq_1ghz
 
 FINAL_DEF     ?= $(PNR_DIR)/final.def
 FINAL_NETLIST ?= $(PNR_DIR)/final.v
@@ -192,6 +193,20 @@ ir-layers:
 	    $(PNR_DIR)/2_pdn.def $(FINAL_DEF) $(POWER_DIR)/instances.tsv $(IR_MAPS_DIR) \
 	    $(if $(IR_LABEL),--label $(IR_LABEL))
 
+# The 1.0 GHz run on the same layout, with the grade in every name
+IR_DIR_1GHZ      ?= $(SIGNOFF_OUT_1GHZ)/ir
+IR_MAPS_DIR_1GHZ ?= $(CHECK_DIR)/ir_maps_1ghz
+POWER_DIR_1GHZ   ?= $(SIGNOFF_OUT_1GHZ)/power
+IR_LABEL_1GHZ     = 1ghz$(if $(IR_LABEL),_$(IR_LABEL))
+
+ir-maps-1ghz:
+	$(PYTHON) scripts/ir_maps.py $(IR_DIR_1GHZ) $(IR_MAPS_DIR_1GHZ) --label $(IR_LABEL_1GHZ)
+
+ir-layers-1ghz:
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/ir_layers.py $(PNR_DIR)/floorplan.json \
+	    $(PNR_DIR)/2_pdn.def $(FINAL_DEF) $(POWER_DIR_1GHZ)/instances.tsv $(IR_MAPS_DIR_1GHZ) \
+	    --label $(IR_LABEL_1GHZ)
+
 test-ir-maps:
 	@if $(PYTHON) scripts/ir_maps.py tests/cases/ir_unreadable $(CHECK_DIR)/ir_maps_unreadable; then \
 	  echo "drop maps drawn from an unreadable file"; exit 1; \
@@ -210,13 +225,14 @@ test-ir-maps:
 # --------------------------------------------------------------------------
 
 SIGNOFF_CHECKS = check-floorplan check-sources scan-shift xprop clock-report vt-share \
-                 utilization ir-maps ir-layers handoff handoff-checks hold-buffers test-signoff-scripts
+                 utilization ir-maps ir-layers ir-maps-1ghz ir-layers-1ghz handoff handoff-checks hold-buffers \
+                 test-signoff-scripts
 
 # Both grades are signed off on the one layout, each into its own folder,
 # and every check runs even after a failure, so that one run lists them all.
 # The LEF and Liberty views are built first, since sign-off compares them
-# with the committed copies. The drop maps and the rest of the hand-off
-# read the 900 MHz run's files.
+# with the committed copies. The drop maps, the layer split and the
+# hand-off are made for each grade from its own run's files.
 SIGNOFF_GRADES = $(SIGNOFF) $(SIGNOFF_1GHZ)
 
 # A whole run has the machine to itself
@@ -245,8 +261,8 @@ signoff: python-modules final $(PNR_DIR)/lib/.done handoff-views
 	echo "SIGN-OFF SCRIPTS PASS"
 
 test-signoff-scripts: test-scan-shift test-xprop test-clock-report test-vt-share test-utilization test-ir-maps \
-                      test-check-floorplan test-check-sources test-handoff-checks
+                      test-check-floorplan test-check-sources test-handoff-checks test-handoff-grades
 
 .PHONY: signoff power-placed python-modules scan-shift test-scan-shift xprop test-xprop clock-report test-clock-report \
-        vt-share test-vt-share utilization test-utilization ir-maps ir-layers \
+        vt-share test-vt-share utilization test-utilization ir-maps ir-layers ir-maps-1ghz ir-layers-1ghz \
         test-ir-maps test-signoff-scripts

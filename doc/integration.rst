@@ -386,7 +386,11 @@ with ``MANIFEST.txt``, which lists every file with its sha256, its size,
 the commit of the build and the sign-off run it was copied from. The LEF
 and Liberty views are also committed under ``views/``, and sign-off
 compares the committed copies with those it finds built. The maps and
-tables of the first grid are copied from ``runs/``.
+tables of the first grid are copied from ``runs/``. The one layout is
+signed off at both speed grades, and each grade's drop, power and
+activity are delivered in a folder of its own, taken from that grade's
+run (``build/signoff/viq`` at 900 MHz and ``build/signoff/viq_1ghz`` at
+1.0 GHz).
 
 ==========================  ========================================  =========
 File                        Contents                                  Committed
@@ -399,9 +403,14 @@ File                        Contents                                  Committed
 ``netlist/viq.v``           Netlist without taps, fill and decap      no
 ``netlist/viq_physical.v``  Netlist with every cell                   no
 ``ir/*_before.*``           Drop maps and tables of the first grid    no
-``ir/``, other files        Drop tables, maps and summary of the run  no
-``activity/``               Workload activity as SAIF, with window    no
+``grade_*/signoff.txt``     Verdict, power and drop of the grade      no
+``grade_*/ir/``             Drop tables, maps and summary             no
+``grade_*/activity/``       Workload activity as SAIF, with window    no
 ==========================  ========================================  =========
+
+The grade folders are ``grade_900mhz`` and ``grade_1ghz``, and the drop
+maps and tables in them carry the grade in their names (such as
+``ir_VDD_1ghz.png``).
 
 Each view names in its header the layout commit it was built from, the
 last commit that changed ``rtl/``, ``constraints/``, ``flow/``,
@@ -411,9 +420,10 @@ by ``make eco-signoff`` into ``build/eco1/handoff``, with the same files.
 Its LEF and Liberty views are committed under ``views/eco1/``, and its
 stamp adds the last commit of the ECO's script and RTL patch, as in
 ``b5ea0df51054+eco-446bdafa6440`` (section 14). The manifest adds the commit of the build and the
-sign-off run with its verdict. The drop files and the activity are left
-out, as the manifest then states, when the sign-off run read another
-layout than the hand-off. For the commit and sign-off run of a delivery,
+sign-off run with its verdict. A grade's drop files and activity are left
+out, as the manifest then states, when its sign-off run is missing or
+read another layout than the hand-off. They are never taken from an
+earlier hand-off. For the commit and sign-off run of a delivery,
 see the manifest.
 
 12. Changes from release 1.0

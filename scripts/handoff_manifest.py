@@ -5,6 +5,9 @@
 """List every hand-off file with its hash, size, commit and sign-off run.
 
 Usage: handoff_manifest.py HANDOFF_DIR STATUS_JSON LAYOUT_COMMIT
+
+STATUS_JSON is written by handoff_signoff.py and names each grade's run
+and what was taken from it into HANDOFF_DIR/grade_NAME.
 """
 
 import argparse
@@ -18,10 +21,43 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[1]
 NAME = "MANIFEST.txt"
 
-# Folders whose files are copied from the sign-off run
-FROM_RUN = ("ir/VDD.voltage.csv", "ir/VSS.voltage.csv", "ir/ir_VDD.png", "ir/ir_VSS.png",
-            "ir/ir_VDD.csv", "ir/ir_VSS.csv",
-            "ir/ir_summary.txt", "activity/")
+WIDTH = 76
+
+
+def paragraph(text, label=None):
+    """Wrapped text, behind a column of labels where one is given."""
+    if label is None:
+        return textwrap.wrap(text, width=WIDTH, break_on_hyphens=False)
+    return textwrap.wrap(text, width=WIDTH, initial_indent=f"{label:<12}", subsequent_indent=" " * 12,
+                         break_on_hyphens=False)
+
+
+def not_included(grade):
+    """Why a grade's products are missing, one sentence each."""
+    products = f"The drop tables and maps and the workload activity of the {grade['grade']} grade are not included"
+    if not grade["verdict"]:
+        return [f"{products}, because {grade['run']} holds no sign-off run (report.json)."]
+    if grade["other_layout"]:
+        return [f"{products}, because its sign-off run read another layout ({grade['other_layout']}) than this "
+                f"hand-off ({grade['own_layout']})."]
+    reasons = []
+    if not grade["ir"]:
+        reasons.append(f"The drop tables and maps of the {grade['grade']} grade are not included, because the run "
+                       f"wrote no voltage tables.")
+    if not grade["activity"]:
+        reasons.append(f"The workload activity of the {grade['grade']} grade is not included, because the run left "
+                       f"no activity file.")
+    return reasons
+
+
+def figures_text(figures):
+    parts = []
+    if "power_mw" in figures:
+        parts.append(f"power {figures['power_mw']:.4g} mW")
+    if "ir_drop_mv" in figures:
+        parts.append(f"worst drop {figures['ir_drop_mv']:.3g} mV"
+                     + (f" ({figures['ir_drop_pct']:.2f}%)" if "ir_drop_pct" in figures else ""))
+    return ", ".join(parts) or "the run gave no power or drop figure"
 
 
 def git(*words):
@@ -55,7 +91,6 @@ def main():
         print(f"handoff_manifest: {error}", file=sys.stderr)
         return 1
 
-    run = status["run"] if status["verdict"] else None
     files = sorted(path for path in args.handoff.rglob("*") if path.is_file() and path.name != NAME)
     if not files:
         print(f"handoff_manifest: {args.handoff} holds no file", file=sys.stderr)
@@ -65,34 +100,33 @@ def main():
         "Hand-off of viq",
         "===============",
         "",
-        f"{'commit':<10} {commit}" + (f" ({changes} files changed or new)" if changes else ""),
-        f"{'layout':<10} commit {args.layout_commit}, the last change to rtl, constraints, flow, tools and design.json",
-        f"{'before':<10} maps {status['before_maps']}, tables over 2 um bins {status['before_tables']},"
+        f"{'commit':<12}{commit}" + (f" ({changes} files changed or new)" if changes else ""),
+        f"{'layout':<12}commit {args.layout_commit}, the last change to rtl, constraints, flow, tools and design.json",
+        f"{'before':<12}maps {status['before_maps']}, tables over 2 um bins {status['before_tables']},"
         " of the first grid",
+        "",
     ]
-    signoff = f"{status['run']}: {status['verdict']}" if status["verdict"] else "no sign-off run"
-    lines += textwrap.wrap(signoff, width=76, initial_indent=f"{'sign-off':<10} ", subsequent_indent=" " * 11,
-                           break_on_hyphens=False) + [""]
 
-    missing = []
-    if not run:
-        missing.append(f"The drop tables and maps and the workload activity are not included, because "
-                       f"{status['run']} holds no sign-off run (report.json).")
-    elif status["other_layout"]:
-        missing.append(f"The drop tables and maps and the workload activity are not included, because the "
-                       f"sign-off run read another layout ({status['other_layout']}) than this hand-off "
-                       f"({status['own_layout']}).")
-        run = None
-    else:
-        if not status["ir"]:
-            missing.append("The drop tables and maps are not included, because the run wrote no voltage tables.")
-        if not status["activity"]:
-            missing.append("The workload activity is not included, because the run left no activity file.")
+    # Sign-off run of each grade
+    sources, missing = {}, []
+    lines += ["Speed grades", "------------", ""]
+    for grade in status["grades"]:
+        taken = grade["verdict"] and not grade["other_layout"]
+        if taken:
+            sources[grade["folder"] + "/"] = grade["run"]
+        lines += paragraph(grade["run"], grade["grade"])
+        lines += paragraph(grade["verdict"] or "no sign-off run (report.json)", "")
+        if taken:
+            lines += paragraph(figures_text(grade["figures"]), "")
+        lines += paragraph(f"files in {grade['folder']}/" if taken else "not included, see below", "") + [""]
+        missing += not_included(grade)
+
     if missing:
         lines += ["Not included", "------------", ""]
-        for paragraph in missing:
-            lines += textwrap.wrap(paragraph, width=76, break_on_hyphens=False) + [""]
+        for text in missing:
+            lines += paragraph(text) + [""]
 
+    width = max([len("sign-off run"), len("runs/ (first grid)"), *map(len, sources.values())])
     lines += [
         "Files",
         "-----",
@@ -100,18 +134,15 @@ def main():
         "Each file is listed with its sha256, its size in bytes, the commit of the",
         "build and the sign-off run that it was copied from.",
         "",
-        f"{'sha256':<64}  {'bytes':>10}  {'commit':<18}  {'sign-off run':<16}  file",
+        f"{'sha256':<64}  {'bytes':>10}  {'commit':<18}  {'sign-off run':<{width}}  file",
     ]
     short = commit[:12] + ("-dirty" if commit.endswith("-dirty") else "")
     for path in files:
         relative = path.relative_to(args.handoff).as_posix()
-        if run and relative.startswith(FROM_RUN):
-            source = run
-        elif "_before." in relative:
-            source = "runs/ (first grid)"
-        else:
-            source = "no sign-off run"
-        lines.append(f"{sha256(path)}  {path.stat().st_size:>10}  {short:<18}  {source:<16}  {relative}")
+        source = next((run for folder, run in sources.items() if relative.startswith(folder)), None)
+        if source is None:
+            source = "runs/ (first grid)" if "_before." in relative else "no sign-off run"
+        lines.append(f"{sha256(path)}  {path.stat().st_size:>10}  {short:<18}  {source:<{width}}  {relative}")
 
     (args.handoff / NAME).write_text("\n".join(lines) + "\n")
     print(f"wrote {args.handoff / NAME} with {len(files)} files")
