@@ -322,3 +322,12 @@ register files, in um2. A dash marks a figure that the run does not give.
      - 0
      - 9,966 (all cells)
      - ``signoff.rst``
+   * - base_1ghz: folded RTL at 1,000 ps with release 1.3's flow; rec_base_1ghz: its sign-off
+     - sign-off
+     - +61.4
+     - 0
+     - +9.2
+     - -
+     - 0
+     - 10,078 (all cells)
+     - ``baseline_1_4.rst``
