@@ -128,13 +128,22 @@ module viq_commit_queue
 
   logic [MASK_W-1:0]                     killed_bits;
   logic [CQ_IDX_W-1:0]                   age         [MASK_W];
+  logic [MASK_W-1:0]                     unwrapped;
   logic [MASK_W-1:0]                     age_not_above [MASK_W];
   logic [MASK_W-1:0]                     oldest_killed;
   logic [MASK_W-1:0]                     kill_close;
   logic [MASK_W-1:0]                     at_head;
   logic [MASK_W-1:0]                     at_head_next;
   logic                                  kill_any;
-  logic [CQ_IDX_W-1:0]                   kill_age;
+  logic [COUNT_W-1:0]                    age_occupancy [MASK_W];
+  logic [COUNT_W-1:0]                    age_count   [MASK_W];
+  logic [COUNT_W-1:0]                    age_free    [MASK_W];
+  logic [CQ_IDX_W-1:0]                   age_tail    [MASK_W];
+  logic [3:0]                            age_window_valid [MASK_W];
+  logic [COUNT_W-1:0]                    kill_count;
+  logic [COUNT_W-1:0]                    kill_free;
+  logic [CQ_IDX_W-1:0]                   kill_tail;
+  logic [3:0]                            kill_window_valid;
 
   logic                                  head_open;
   logic                                  second_open;
@@ -143,12 +152,19 @@ module viq_commit_queue
   logic [1:0]                            retire_count;
   logic [1:0]                            alloc_count;
 
-  logic [COUNT_W-1:0]                    base_count;
-  logic [CQ_IDX_W-1:0]                   base_tail;
-  logic [COUNT_W-1:0]                    occupancy;
+  logic [COUNT_W-1:0]                    flush_count;
+  logic [COUNT_W-1:0]                    flush_free;
+  logic [CQ_IDX_W-1:0]                   flush_tail;
+  logic [3:0]                            flush_window_valid;
+  logic [COUNT_W-1:0]                    held_occupancy;
+  logic [COUNT_W-1:0]                    held_count;
+  logic [COUNT_W-1:0]                    held_free;
+  logic [CQ_IDX_W-1:0]                   held_tail;
+  logic [3:0]                            held_window_valid;
   logic [CQ_IDX_W-1:0]                   head_next;
   logic [CQ_IDX_W-1:0]                   tail_next;
   logic [COUNT_W-1:0]                    count_next;
+  logic [COUNT_W-1:0]                    free_next;
   logic                                  stop_next;
 
   logic [CQ_DEPTH-1:0]                   tail_onehot;
@@ -213,16 +229,35 @@ module viq_commit_queue
   // the head. Equal ages go to the lower bit, so one bit is picked.
   assign killed_bits = {MASK_W{kill_valid}} & kill_mask & open_q;
 
+  // Pointers and counts as each bit would leave them as the oldest killed
+  // bit. They are formed beside the pick, which then only selects.
   always_comb begin
     for (int b = 0; b < MASK_W; b++) begin
-      age[b]          = first_q[b] - head_q;
-      at_head[b]      = first_q[b] == head_plus[0];
-      at_head_next[b] = first_q[b] == head_plus[1];
+      age[b]           = first_q[b] - head_q;
+      unwrapped[b]     = first_q[b] >= head_q;
+      at_head[b]       = first_q[b] == head_plus[0];
+      at_head_next[b]  = first_q[b] == head_plus[1];
+      age_occupancy[b] = COUNT_W'(age[b]) + COUNT_W'(alloc_count);
+      age_count[b]     = age_occupancy[b] - COUNT_W'(retire_count);
+      age_free[b]      = COUNT_W'(CQ_DEPTH) - age_count[b];
+      age_tail[b]      = first_q[b] + CQ_IDX_W'(alloc_count);
+      for (int k = 0; k < 4; k++) begin
+        age_window_valid[b][k] = age_occupancy[b] > COUNT_W'(k);
+      end
     end
+  end
 
+  // Two ages are ordered as their indices where both or neither index has
+  // wrapped past the end of the queue from the head. Otherwise the
+  // unwrapped one is older. This takes the subtract off the pick.
+  always_comb begin
     for (int b = 0; b < MASK_W; b++) begin
       for (int c = 0; c < MASK_W; c++) begin
-        age_not_above[b][c] = age[b] <= age[c];
+        if (unwrapped[b] == unwrapped[c]) begin
+          age_not_above[b][c] = first_q[b] <= first_q[c];
+        end else begin
+          age_not_above[b][c] = unwrapped[b];
+        end
       end
     end
 
@@ -237,9 +272,15 @@ module viq_commit_queue
       end
     end
 
-    kill_age = '0;
+    kill_count        = '0;
+    kill_free         = '0;
+    kill_tail         = '0;
+    kill_window_valid = '0;
     for (int b = 0; b < MASK_W; b++) begin
-      kill_age = kill_age | ({CQ_IDX_W{oldest_killed[b]}} & age[b]);
+      kill_count        = kill_count | ({COUNT_W{oldest_killed[b]}} & age_count[b]);
+      kill_free         = kill_free | ({COUNT_W{oldest_killed[b]}} & age_free[b]);
+      kill_tail         = kill_tail | ({CQ_IDX_W{oldest_killed[b]}} & age_tail[b]);
+      kill_window_valid = kill_window_valid | ({4{oldest_killed[b]}} & age_window_valid[b]);
     end
 
     // An open bit whose first entry lies in the removed range has no
@@ -275,25 +316,42 @@ module viq_commit_queue
   // Pointers and occupancy
   // ------------------------------------------------------------------------
 
-  // A flush acts as a kill from the head. Occupancy counts the entries
-  // kept from the head before this cycle's retire.
+  // A flush acts as a kill from the head, and a kill leaves the entries
+  // up to the first index of the oldest killed bit. Occupancy counts the
+  // entries kept from the head before this cycle's retire. The three
+  // outcomes are formed side by side and the kill pick comes last.
   always_comb begin
+    flush_count    = COUNT_W'(alloc_count) - COUNT_W'(retire_count);
+    flush_free     = COUNT_W'(CQ_DEPTH) - flush_count;
+    flush_tail     = head_q + CQ_IDX_W'(alloc_count);
+    held_occupancy = count_q + COUNT_W'(alloc_count);
+    held_count     = held_occupancy - COUNT_W'(retire_count);
+    held_free      = COUNT_W'(CQ_DEPTH) - held_count;
+    held_tail      = tail_q + CQ_IDX_W'(alloc_count);
+    for (int k = 0; k < 4; k++) begin
+      flush_window_valid[k] = COUNT_W'(alloc_count) > COUNT_W'(k);
+      held_window_valid[k]  = held_occupancy > COUNT_W'(k);
+    end
+
     if (flush) begin
-      base_count = '0;
-      base_tail  = head_q;
+      count_next   = flush_count;
+      free_next    = flush_free;
+      tail_next    = flush_tail;
+      window_valid = flush_window_valid;
     end else if (kill_any) begin
-      base_count = COUNT_W'(kill_age);
-      base_tail  = head_q + kill_age;
+      count_next   = kill_count;
+      free_next    = kill_free;
+      tail_next    = kill_tail;
+      window_valid = kill_window_valid;
     end else begin
-      base_count = count_q;
-      base_tail  = tail_q;
+      count_next   = held_count;
+      free_next    = held_free;
+      tail_next    = held_tail;
+      window_valid = held_window_valid;
     end
   end
 
-  assign occupancy  = base_count + COUNT_W'(alloc_count);
   assign head_next  = head_q + CQ_IDX_W'(retire_count);
-  assign tail_next  = base_tail + CQ_IDX_W'(alloc_count);
-  assign count_next = occupancy - COUNT_W'(retire_count);
   assign stop_next  = ~flush & (stop_q | (retire0 & pair_exc_q[0]) | (retire1 & pair_exc_q[1]));
 
   // ------------------------------------------------------------------------
@@ -377,10 +435,6 @@ module viq_commit_queue
   end
 
   always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      window_valid[k] = occupancy > COUNT_W'(k);
-    end
-
     for (int k = 0; k < 2; k++) begin
       pair_ready_next[k] = window_done[k] & window_valid[k];
       pair_exc_next[k]   = window_exc[k];
@@ -440,7 +494,7 @@ module viq_commit_queue
       head_q       <= head_next;
       tail_q       <= tail_next;
       count_q      <= count_next;
-      free_q       <= COUNT_W'(CQ_DEPTH) - count_next;
+      free_q       <= free_next;
       stop_q       <= stop_next;
       pair_ready_q <= pair_ready_next;
       open_q       <= open_next & {MASK_W{~flush}};
