@@ -89,7 +89,7 @@ ci-signoff: $(SIGNOFF_VIEWS)
 	signoff run $(SIGNOFF) --only lock,design -j $(THREADS) --out build/signoff/ci_viq
 
 ci: ci-signoff-1ghz ci-signoff equiv-rtl test-equiv-rtl place equiv early check-floorplan check-sources test-check-sources \
-    test-hold-buffers test-full-bank test-unit-bank test-stall test-override-mutants
+    test-hold-buffers test-full-bank test-unit-bank test-unit-cq test-stall test-override-mutants
 
 # --------------------------------------------------------------------------
 # Testbench checks
@@ -106,6 +106,12 @@ test-full-bank:
 test-unit-bank:
 	THREADS=$(THREADS) tests/unit/bank/run.sh
 
+# The commit queue against its own reference model, with directed kill,
+# wrap and exception cases
+test-unit-cq:
+	mkdir -p build/cq/sim
+	$(MAKE) -C tests/unit/cq run THREADS=$(THREADS) BUILD=$(abspath build/cq/sim)
+
 # --------------------------------------------------------------------------
 # Cleaning
 # --------------------------------------------------------------------------
@@ -116,7 +122,7 @@ clean:
 	rm -rf $(CLEAN_DIRS)
 
 .PHONY: synth synth-sizes floorplan place check-floorplan equiv early bench ci ci-signoff ci-signoff-1ghz clean \
-        test-full-bank test-unit-bank
+        test-full-bank test-unit-bank test-unit-cq
 
 # --------------------------------------------------------------------------
 # Layout picture of the README

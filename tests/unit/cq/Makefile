@@ -8,9 +8,11 @@ THREADS   ?= 4
 SEED      ?= 1
 
 RTL       := $(ROOT)/rtl/viq_pkg.sv \
+             $(ROOT)/rtl/viq_clock_gate.sv \
              $(ROOT)/rtl/viq_commit_queue.sv \
              $(ROOT)/rtl/viq_cq_ram.sv \
-             $(ROOT)/models/fakeregfile_64x64.v
+             $(ROOT)/models/fakeregfile_64x64.v \
+             $(ROOT)/models/ICGx2_ASAP7_75t_L.v
 
 .PHONY: run lint clean
 

@@ -14,6 +14,7 @@ module tb_cq;
   always #5 clk = ~clk;
 
   logic                             rst;
+  logic                             scan_en = 1'b0;
   logic [1:0]                       alloc_valid;
   logic [1:0]                       alloc_kind;
   logic [1:0]                       alloc_done;
