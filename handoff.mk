@@ -50,8 +50,8 @@ HANDOFF_LEF   = $(HANDOFF_DIR)/lef/viq.lef
 HANDOFF_LIBS  = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lib/viq_$(corner).lib)
 HANDOFF_SPEFS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/spef/viq.$(corner).spef)
 HANDOFF_SDCS  = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/sdc/viq_$(mode).sdc)
-HANDOFF_VIEWS = $(HANDOFF_LEF) $(HANDOFF_LIBS)
-HANDOFF_FILES = $(HANDOFF_DIR)/gds/viq.gds $(HANDOFF_VIEWS) $(HANDOFF_SPEFS) $(HANDOFF_SDCS) \
+HANDOFF_VIEWS = $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_SDCS)
+HANDOFF_FILES = $(HANDOFF_DIR)/gds/viq.gds $(HANDOFF_VIEWS) $(HANDOFF_SPEFS) \
                 $(HANDOFF_DIR)/netlist/viq.v $(HANDOFF_DIR)/netlist/viq_physical.v
 
 # A layout-tool script with its log; $(1) script, $(2) log, $(3) settings

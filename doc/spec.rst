@@ -306,14 +306,15 @@ carries the revision 1 in bits 15:8 from the same release. In releases
 
 The block has one clock, on port ``clk``, and runs in the two modes listed
 below. The modes are never active together, and ``scan_en`` is set by case
-analysis in each.
+analysis in each. From release 1.4 one layout serves two speed grades,
+which differ only in the functional period (section 14).
 
-=====  ============  ===========  =========  ==================================
-Mode   Clock         Period (ns)  scan_en    Use
-=====  ============  ===========  =========  ==================================
-func   ``core_clk``  1.111        0          Functional, and at-speed capture
-shift  ``scan_clk``  10.0         1          Scan shift
-=====  ============  ===========  =========  ==================================
+=====  ============  ==============  =========  ===============================
+Mode   Clock         Period (ns)     scan_en    Use
+=====  ============  ==============  =========  ===============================
+func   ``core_clk``  1.111 or 1.000  0          Functional, and at-speed capture
+shift  ``scan_clk``  10.0            1          Scan shift
+=====  ============  ==============  =========  ===============================
 
 Setup uncertainty is 33 ps and hold uncertainty 8 ps in both modes. Setup is
 timed at the slow corner and hold at both the slow and fast corners.

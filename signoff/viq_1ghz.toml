@@ -59,8 +59,9 @@ lib   = { typical = "build/pnr/lib/fakeregfile_64x64.lib" }
 # Hand-off views
 # --------------------------------------------------------------------------
 
-# The LEF abstract and the Liberty models under views/ are committed copies
-# of those that make handoff builds from the final layout.
+# The LEF abstract, the Liberty models and the stand-alone constraints
+# under views/ are committed copies of those that make handoff builds from
+# the final layout. The Liberty models serve both grades.
 [[rebuilt]]
 committed = "views/viq.lef"
 built     = "build/handoff/lef/viq.lef"
@@ -68,6 +69,10 @@ built     = "build/handoff/lef/viq.lef"
 [[rebuilt]]
 committed = "views/viq_*.lib"
 built     = "build/handoff/lib/viq_*.lib"
+
+[[rebuilt]]
+committed = "views/viq_*.sdc"
+built     = "build/handoff/sdc/viq_*.sdc"
 
 # --------------------------------------------------------------------------
 # Goals of the 1.0 GHz grade
