@@ -155,6 +155,36 @@ update-views: $(HANDOFF_VIEWS)
 	cp $(HANDOFF_VIEWS) views/
 
 # --------------------------------------------------------------------------
+# Abstract against release 1.3
+# --------------------------------------------------------------------------
+
+# The chip keeps release 1.3's abstract, so the built LEF must equal it
+# but for the line that names the layout's commit
+LEF_RELEASE_1_3 = 556559b:views/eco1/viq.lef
+
+# $(1) LEF to compare, $(2) log
+define lef_compare
+git show $(LEF_RELEASE_1_3) | grep -v '^# layout ' > $(HANDOFF_WORK)/viq_release_1_3.lef; \
+grep -v '^# layout ' $(1) > $(HANDOFF_WORK)/viq_compared.lef; \
+if diff $(HANDOFF_WORK)/viq_release_1_3.lef $(HANDOFF_WORK)/viq_compared.lef > $(2); then \
+  echo "LEF COMPARE PASS: $(1) equals release 1.3's abstract apart from the layout stamp"; \
+else \
+  echo "LEF COMPARE FAIL: $(1) differs from release 1.3's abstract in $$(grep -c '^[<>]' $(2)) lines"; head -n 8 $(2); false; \
+fi
+endef
+
+compare-lef: $(HANDOFF_LEF)
+	@mkdir -p $(HANDOFF_WORK)
+	@$(call lef_compare,$(HANDOFF_LEF),$(HANDOFF_WORK)/lef_compare.diff)
+
+test-compare-lef: $(HANDOFF_LEF)
+	@mkdir -p $(HANDOFF_WORK)/lef_fault
+	$(HANDOFF_PYTHON) tests/cases/view_faults.py --fault moved-pin $(HANDOFF_LEF) $(HANDOFF_WORK)/lef_fault/viq.lef
+	@if ( $(call lef_compare,$(HANDOFF_WORK)/lef_fault/viq.lef,$(HANDOFF_WORK)/lef_fault/compare.diff) ); then \
+	  echo "the comparison passed a LEF with a moved pin"; exit 1; fi
+	@echo "the comparison rejected the LEF with a moved pin"
+
+# --------------------------------------------------------------------------
 # Checks of the views
 # --------------------------------------------------------------------------
 
@@ -216,4 +246,4 @@ test-handoff-checks: $(HANDOFF_VIEWS) $(HANDOFF_CHECK_DIR)/block_slow.tsv $(HAND
 	@$(call view_fault,changed-arc,VIEW_LIB=$(HANDOFF_FAULTS)/changed-arc/viq_slow.lib VIEW_FIGURES=$(HANDOFF_CHECK_DIR)/block_slow.tsv $(VIEW_TIMING_CHECK),$(HANDOFF_DIR)/lib/viq_slow.lib,$(HANDOFF_FAULTS)/changed-arc.log,wb_p0_valid setup)
 	@echo "the view checks rejected all four faulty views"
 
-.PHONY: handoff test-handoff-grades handoff-views update-views handoff-checks test-handoff-checks
+.PHONY: compare-lef test-compare-lef handoff test-handoff-grades handoff-views update-views handoff-checks test-handoff-checks
