@@ -154,8 +154,11 @@ test-check-sources: $(GRID_SOURCES)
 	@echo "feed point check rejected the stale copy"
 
 # Hold buffers by path class, after the clock tree and in the final layout
+# Release 1.2's goal, kept by both grades
+HOLD_BUFFER_LIMIT = 3883
+
 $(PNR_DIR)/reports/hold_buffers.rpt: $(PNR_DIR)/final.def scripts/hold_buffers.py
-	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/hold_buffers.py $< --out $@
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/hold_buffers.py $< --limit $(HOLD_BUFFER_LIMIT) --out $@
 
 $(PNR_DIR)/reports/hold_buffers_cts.rpt: $(PNR_DIR)/7_cts.def scripts/hold_buffers.py
 	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/hold_buffers.py $< --out $@
@@ -181,7 +184,13 @@ test-hold-buffers: scripts/hold_buffers.py tests/cases/hold_buffers_faults.py
 	    grep "^HOLD BUFFERS FAIL" $(HOLD_CASES)/$$case.log \
 	        || { cat $(HOLD_CASES)/$$case.log; echo "hold buffer count did not run on $$case.def"; exit 1; }; \
 	done
-	@echo "hold buffer count rejected the broken layouts"
+	@if PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/hold_buffers.py $(HOLD_CASES)/good.def --limit 5 \
+	        > $(HOLD_CASES)/over_limit.log 2>&1; then \
+	    echo "hold buffer count passed six buffers against a limit of five"; exit 1; \
+	fi
+	@grep "^HOLD BUFFERS FAIL: 6 hold buffers, at most 5" $(HOLD_CASES)/over_limit.log \
+	    || { cat $(HOLD_CASES)/over_limit.log; echo "hold buffer limit did not run"; exit 1; }
+	@echo "hold buffer count rejected the broken layouts and the count over its limit"
 
 # Cells by unit, synthesized and final
 $(PNR_DIR)/reports/units_synth.rpt: $(NETLIST) scripts/unit_cells.py scripts/hold_buffers.py

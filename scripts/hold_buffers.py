@@ -375,6 +375,7 @@ def main():
     parser.add_argument("def_file", metavar="DEF")
     parser.add_argument("--out", metavar="REPORT")
     parser.add_argument("--lef", action="append", help="LEF to read instead of the kit's cell and macro LEFs")
+    parser.add_argument("--limit", type=int, help="fail above this many hold buffers")
     args = parser.parse_args()
 
     try:
@@ -391,6 +392,12 @@ def main():
         os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
         with open(args.out, "w") as out:
             out.write(text)
+    if args.limit is not None:
+        total = sum(1 for name in layout.master_of if is_hold(name))
+        verdict = "PASS" if total <= args.limit else "FAIL"
+        print(f"HOLD BUFFERS {verdict}: {total} hold buffers, at most {args.limit}")
+        if verdict == "FAIL":
+            return 1
     return 0
 
 
