@@ -238,6 +238,17 @@ set place_density    0.62
 set max_displacement {200 100}
 
 # --------------------------------------------------------------------------
+# Repair
+# --------------------------------------------------------------------------
+
+# Setup repair gives the slack beyond its target to area and power, and
+# prices 1% of power at 1% of area on inputs that move at random. Without
+# this the 1.0 GHz layout met timing with 61 ps to spare at sign-off but
+# drew 43.79 mW against the 43.31 mW goal.
+set spend_slack      1
+set area_per_power   1
+
+# --------------------------------------------------------------------------
 # Clock tree
 # --------------------------------------------------------------------------
 
@@ -335,13 +346,15 @@ proc check_constraints {} {
 set ::viq_scan_free 1
 
 proc read_stage {corners def} {
-    global platform_dir dont_use_cells signal_layers clock_layers
+    global platform_dir dont_use_cells signal_layers clock_layers spend_slack area_per_power
     read_views $corners
     read_def $def
     read_constraints $::env(SDC_FILE)
     source $platform_dir/setRC.tcl
     set_dont_use $dont_use_cells
     set_routing_layers -signal $signal_layers -clock $clock_layers
+    set_opt_config -spend_slack $spend_slack -area_per_power $area_per_power
+    set_power_test -vectorless
 }
 
 # Cells added by a stage join the supply nets
