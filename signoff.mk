@@ -235,8 +235,10 @@ SIGNOFF_CHECKS = check-floorplan check-sources scan-shift xprop clock-report vt-
 # hand-off are made for each grade from its own run's files.
 SIGNOFF_GRADES = $(SIGNOFF) $(SIGNOFF_1GHZ)
 
-# A whole run has the machine to itself
-SIGNOFF_JOBS ?= 12
+# A whole run has the machine to itself. SIGNOFF_FLAGS=--release holds
+# both runs to the release bars.
+SIGNOFF_JOBS  ?= 12
+SIGNOFF_FLAGS ?=
 
 # The pictures and drop tables need numpy and matplotlib
 python-modules:
@@ -248,7 +250,7 @@ signoff: python-modules final $(PNR_DIR)/lib/.done handoff-views
 	@failed=""; \
 	for config in $(SIGNOFF_GRADES); do \
 	  level=$$(basename $$config .toml); start=$$(date +%s); \
-	  signoff run $$config -j $(SIGNOFF_JOBS) --out build/signoff/$$level > $(CHECK_DIR)/signoff_$$level.log 2>&1 \
+	  signoff run $$config $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/$$level > $(CHECK_DIR)/signoff_$$level.log 2>&1 \
 	    || failed="$$failed signoff-$$level"; \
 	  tail -n 1 $(CHECK_DIR)/signoff_$$level.log; \
 	  echo "sign-off run of $$level took $$(( $$(date +%s) - start )) s"; \
