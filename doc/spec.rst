@@ -874,13 +874,14 @@ Pearlwort-VIQ design review hold the faults.
 
 Release 1.3 is release 1.2 with one functional change, made as an ECO on
 release 1.2's routed database, so that the outline, pins, bumps,
-placement, clock tree and scan chains stay as they are. rtl/ and tb/ are
-release 1.2's and locked. The change is a patch of the RTL
-(``eco/rtl.patch``) and of the testbench (``eco/tb.patch``), which make
-applies to copies under ``build/eco1/``. The patched RTL is synthesized
-again with release 1.2's settings as the reference for equivalence only.
+placement, clock tree and scan chains stay as they are. At commit
+556559b, rtl/ and tb/ are release 1.2's and locked, and the change is a
+patch of the RTL and of the testbench, which make applies to copies. From
+release 1.4 the change is part of rtl/ and of the locked testbench, and
+release 1.3 is rebuilt from its commit. The section below describes the
+ECO as release 1.3 built it.
 
-The script ``eco/eco1.tcl`` reads release 1.2's final database and finds
+The ECO script reads release 1.2's final database and finds
 the pins of the change by query. Each CTRL register drives its bank's
 select logic through branches of its QN net's buffer tree, which the
 script tells from the CTRL read and next-state logic by the registers
@@ -913,3 +914,112 @@ repair runs: the gates are sized as they are inserted, and an endpoint
 that fails after routing would get a delay cell on its own path only.
 The ECO's figures and sign-off are recorded in ``runs/eco1.rst``.
 
+
+14. Release 1.4: the 1.0 GHz grade
+==================================
+
+Release 1.4 adds a part whose core clock runs at 1.0 GHz at the same slow
+corner and keeps the 900 MHz part. Both take one netlist and one layout,
+with release 1.3's function and release 1.2's outline, pins, pin order,
+bumps and power grid, so the chip takes new timing models and a new GDS
+under the same abstract.
+
+14.1 Speed grades
+-----------------
+
+The two grades are listed below. They share every limit of the
+specification but the core period and the register files' full-rate
+power, which scales with the clock.
+
+======  ==============  ===========  ==========  ====================  =====================
+Grade   Level           Period (ps)  Power goal  Register files at     Configuration
+                                     (mW)        full rate (mW)
+======  ==============  ===========  ==========  ====================  =====================
+900     ``viq``         1,111        38.98       1.2 and 2.0           ``signoff/viq.toml``
+1,000   ``viq_1ghz``    1,000        43.31       1.333 and 2.222       ``signoff/viq_1ghz.toml``
+======  ==============  ===========  ==========  ====================  =====================
+
+The register-file figures are those of the 32x46 and 64x64 macros.
+The functional constraints are one file that reads the period from
+``CORE_PERIOD_PS``, which each configuration's functional mode sets and
+make exports as 1000 for the layout. The port budgets stay the
+requirements' figures at both grades, since the logic and wires outside
+the block do not get faster with the period. The layout is built,
+repaired and closed at 1.0 GHz, and the 900 MHz grade is signed off on the
+same layout with its own constraints. The 1.0 GHz power goal is release
+1.3's 38.98 mW at the same energy per cycle.
+
+14.2 Timing budget at 1,000 ps
+------------------------------
+
+A register-to-register path has (1,000 − 33) / 1.05 = 921 ps at the slow
+corner, against 1,027 ps at 900 MHz. The port paths have what the table
+below gives, in the way of section 8.6, with the 50 ps by which a port
+register's clock may differ from the mean (5% of the period).
+
+=====================  ===  ========  =========  ===============
+Ports                  Dir  External  Left (ps)  With 50 ps (ps)
+=====================  ===  ========  =========  ===============
+``wb_``, ``cancel_``   in   610       340        292
+``disp_``              in   500       445        397
+``disp_ready``         out  500       445        397
+``vc_``                in   445       497        450
+``cmt_``               out  500       445        397
+``iss_``               out  445       497        450
+Other ports            in   610       340        292
+Other ports            out  500       445        397
+=====================  ===  ========  =========  ===============
+
+``scan_en`` has 610 ps outside the block in the functional mode, as any
+other input, so its buffer tree to the 10,347 scan-enable and clock-gate
+test pins must reach them within about 340 ps. The layout flow leaves
+``scan_en`` free and times that tree at the core clock, so its repair
+builds the tree for this budget. Sign-off holds ``scan_en`` low in the
+functional mode.
+
+14.3 Commit-queue kill range
+----------------------------
+
+A kill removes the entries from the first index of the oldest killed
+branch bit to the tail (section 3.4). Up to release 1.3 the queue formed
+each open bit's age as its first index less the head, compared the six
+ages pairwise, picked the oldest killed bit, added its age to the head
+for the new tail and then added the allocations, in one cycle. At
+1,000 ps that path was 28 cells from ``head_q`` to ``tail_q``, and with its
+cells in LVT it arrived at 1,033.6 ps, beyond the period.
+
+From release 1.4 two bits are ordered by their first indices alone: where
+both or neither lies at or after the head, the lower index is older, and
+otherwise the one at or after the head is. For every bit the queue forms,
+beside the pick, the tail, count, free count and head-window bits that it
+would leave as the oldest killed bit. The tail is the bit's first index
+plus the allocations, since the old sum of the head and the age equals
+the first index. The flush, kill and no-kill outcomes are formed side by
+side, and the pick only selects. No register is added, moved or
+re-encoded, so every port keeps its behaviour cycle for cycle. At
+placement, before repair, the commit queue's worst path is 17 cells and
+arrives at 895.6 ps with its cells in LVT (``runs/release_1_4.rst``).
+
+14.4 Capture and select loop
+----------------------------
+
+The scalar capture feeds the banks' select in the cycle of the match: a
+slot tag is compared with the four writeback tags, the slot's
+``capture_vec`` marks the scalar operand of its bank entries ready, the
+bank's age pick grants, and the grant frees the slot (``used_q``,
+``held_q``). That loop, and the vector completion tags that enter it
+through the banks' wakeup, is the deepest logic of the block at 1.0 GHz.
+Its worst path before repair is 27 cells and arrives at 1,123.8 ps with
+its cells in LVT, so it meets the period only with SLVT cells, which
+synthesis and repair place on it.
+
+14.5 Layout settings
+--------------------
+
+The layout keeps release 1.2's core of 115.344 x 174.960 um and every
+floorplan, grid, clock-tree and scan setting. Placement and setup repair
+give the slack beyond their target to area and power
+(``set_opt_config -spend_slack 1 -area_per_power 1``, with power priced on
+random inputs). Without them the 1.0 GHz layout met timing with 61 ps to
+spare at sign-off and drew 43.79 mW against the 43.31 mW goal
+(``runs/baseline_1_4.rst``).

@@ -31,21 +31,20 @@ and its repair, and "routed" the final layout on the flow's extraction. A
 dash marks a class whose paths were never the worst of an endpoint within
 400 ps of failing.
 
-=============================================  =============  ========  ======  ======
-Class (start point)                            Placed         Repaired  Tree    Routed
-=============================================  =============  ========  ======  ======
-Commit-queue pointers (``head_q``, ``first_q``)  −20.7 (3)      +35.2     +15.2   +47.5
-Dispatch override (``disp_ready``,             +49.9          +294.6    +256.2  +271.5
-``accepted_q``)
-Writeback pin registers (``wb_q_tag``)         +76.9          +57.2     +45.6   +84.0
-Slot tags (``g_slot[i].tag_r``)                −27.1 (28)     +41.1     +32.4   +52.1
-Completion pin registers (``vc_q_vd``)         \-             +48.0     +2.2    +51.1
-Cancel replay tag (``replay_tag``)             \-             +50.4     +49.7   +219.6
-Capture select (``used_q``)                    +68.2          +61.5     +14.5   +54.7
-Clock-gate enables (end point ``ENA``)         +142.5         +167.4    +63.5   +108.6
-Dispatch pin registers (``payload_q``)         +96.6          +91.4     +58.4   +92.9
-Other                                          +75.9          +51.6     +42.9   +85.7
-=============================================  =============  ========  ======  ======
+==================================================  ==========  ========  ======  ======
+Class (start point)                                 Placed      Repaired  Tree    Routed
+==================================================  ==========  ========  ======  ======
+Commit-queue pointers (``head_q``, ``first_q``)     −20.7 (3)   +35.2     +15.2   +47.5
+Dispatch override (``disp_ready``, ``accepted_q``)  +49.9       +294.6    +256.2  +271.5
+Writeback pin registers (``wb_q_tag``)              +76.9       +57.2     +45.6   +84.0
+Slot tags (``g_slot[i].tag_r``)                     −27.1 (28)  +41.1     +32.4   +52.1
+Completion pin registers (``vc_q_vd``)              \-          +48.0     +2.2    +51.1
+Cancel replay tag (``replay_tag``)                  \-          +50.4     +49.7   +219.6
+Capture select (``used_q``)                         +68.2       +61.5     +14.5   +54.7
+Clock-gate enables (end point ``ENA``)              +142.5      +167.4    +63.5   +108.6
+Dispatch pin registers (``payload_q``)              +96.6       +91.4     +58.4   +92.9
+Other                                               +75.9       +51.6     +42.9   +85.7
+==================================================  ==========  ========  ======  ======
 
 Only 31 endpoints fail before repair, against 1,799 on release 1.2's
 layout timed at 1,000 ps in the architecture's table. That layout was
@@ -69,13 +68,13 @@ Before repair, each class's worst path was timed again with every cell
 on it in LVT. A data arrival above the 1,000 ps period means that the
 depth of the logic alone misses the clock, whatever the layout does.
 
-=============  =====  ===========  ===============  ==========
-Class          Cells  Arrival (ps)  LVT arrival (ps)  LVT slack
-=============  =====  ===========  ===============  ==========
-Commit queue   28     964.7        1,033.6          −89.5
-Override       12     867.1        801.3            +115.7
-Slot tags      32     965.1        1,147.6          −209.8
-=============  =====  ===========  ===============  ==========
+============  =====  ============  ================  =========
+Class         Cells  Arrival (ps)  LVT arrival (ps)  LVT slack
+============  =====  ============  ================  =========
+Commit queue  28     964.7         1,033.6           −89.5
+Override      12     867.1         801.3             +115.7
+Slot tags     32     965.1         1,147.6           −209.8
+============  =====  ============  ================  =========
 
 The commit queue's kill range (``head_q`` through the age subtract, the
 age compares, the oldest-killed select, ``head_q + kill_age`` and the
@@ -101,17 +100,17 @@ the routed layout the flow's own timing, with scan_en free, reads
 
 The core is release 1.2's, 115.344 x 174.960 um (20,180.6 um2).
 
-============================================  ==========  ==========
-Figure                                        Release 1.3  Baseline
-============================================  ==========  ==========
-Synthesized cells                             56,940      57,066
-Cell area routed (um2, without register files)  9,966       10,078
-Utilization placed                            53.2%       53.2%
-Utilization routed                            56.3%       56.8%
-Cell area left under 57% routed (um2)         151         39
-SLVT share, placed and routed                 3.4%        14.1%, 13.6%
-Hold buffers after the tree and routed        2,561, 3,289  2,266, 3,449
-============================================  ==========  ==========
+==============================================  ============  ============
+Figure                                          Release 1.3   Baseline
+==============================================  ============  ============
+Synthesized cells                               56,940        57,066
+Cell area routed (um2, without register files)  9,966         10,078
+Utilization placed                              53.2%         53.2%
+Utilization routed                              56.3%         56.8%
+Cell area left under 57% routed (um2)           151           39
+SLVT share, placed and routed                   3.4%          14.1%, 13.6%
+Hold buffers after the tree and routed          2,561, 3,289  2,266, 3,449
+==============================================  ============  ============
 
 Utilization counts cells, taps (100.4 um2) and the register files
 (1,285.3 um2) against the core. The baseline uses 112 um2 of the 151 um2
@@ -131,19 +130,19 @@ this layout, and the power goal.
            fail power_mw: 43.789 (at most 43.31)
    SIGNOFF FAIL viq_1ghz (not signed off): 27 passed; failed: rebuilt, goals
 
-==================================  ===========
-Figure                              rec_base_1ghz
-==================================  ===========
-Setup, SS, functional               +61.4 ps
-Hold, FF, functional                +9.2 ps
-Insertion, skew, port spread        319.5 ps, 47.4 ps, 16.0 ps
-Clock-pin slew, TT                  42.3 ps
-Power at the workload               43.79 mW
-Cells, registers, clock tree        13.42, 8.56, 6.60 mW
-Leakage                             0.19 mW
-Register files                      15.21 mW
-Static drop                         11.46 mV, 1.64%
-==================================  ===========
+============================  ==========================
+Figure                        rec_base_1ghz
+============================  ==========================
+Setup, SS, functional         +61.4 ps
+Hold, FF, functional          +9.2 ps
+Insertion, skew, port spread  319.5 ps, 47.4 ps, 16.0 ps
+Clock-pin slew, TT            42.3 ps
+Power at the workload         43.79 mW
+Cells, registers, clock tree  13.42, 8.56, 6.60 mW
+Leakage                       0.19 mW
+Register files                15.21 mW
+Static drop                   11.46 mV, 1.64%
+============================  ==========================
 
 The cells draw 28.58 mW at 1.0 GHz. Release 1.2's cells drew 24.81 mW at
 900 MHz (``release_1_2.rst``), 27.48 mW when scaled to 1.0 GHz, so the
