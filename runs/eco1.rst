@@ -167,8 +167,9 @@ utilization 53.2% placed and 56.3% routed, and the hold buffer count of
 3,289. The LEF body equals release 1.2's, and the Liberty models keep
 every pin and direction (``make eco-compare-views``).
 
-eqcheck was run twice on the ECO's routed netlist against the patched
-RTL, with release 1.2's job. It gave no answer either time (no relation
+The equivalence checker was run twice on the ECO's routed netlist
+against the patched RTL, with release 1.2's job. It gave no answer
+either time (no relation
 found without a reset; with ``rst_n`` held low for two cycles, the
 budget ran out at 2,655 s with the tree's 256 split leaf clock gates
 left without a partner). Release 1.2 proves its placed netlist, before
