@@ -553,3 +553,100 @@ listed below with the runs that cover them.
        b5ea0df51054+eco-446bdafa6440``).
      - The rebuilt check of the committed views ``views/eco1/`` in run
        ``eco_rec1``, and the view headers.
+
+7. Release 1.4 rows
+===================
+
+Release 1.4 adds a 1.0 GHz grade to the 900 MHz part on one netlist and
+one layout, with release 1.3's function and release 1.2's outline, pins
+and bumps. Rows R40 to R46 come from the review of its plan, made in the
+same way. They are listed below with the runs that cover them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 31 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R40
+     - The lock held release 1.2's RTL and testbench. Folding ECO 1 into
+       ``rtl/`` fails the lock check, and the 1.2 testbench fails on
+       the folded RTL, whose full-bank checks and directed_e encode the
+       old meaning of CTRL.
+     - high
+     - The lock holds release 1.3's testbench, and ``rtl/`` and the
+       ECO's limits left it. ECO 1 is folded in by commit aa68cd7, equal
+       byte for byte to the patched RTL of release 1.3
+       (``scripts/check_fold_in.sh 556559b``).
+     - ``signoff lock`` in CI and in both sign-off runs. The full
+       testbench on the folded RTL in every sign-off and CI run (15 of 15
+       bench items), the stalled-link run and the six override mutants
+       (``make test-stall``, ``make test-override-mutants``, in CI).
+   * - R41
+     - About 140 um2 of cells remain under the 57% routed rule on the
+       kept core, and register copies, upsizing and the hold buffers of
+       faster cells exceed it, so ``make signoff`` fails its own
+       utilization check.
+     - high
+     - No register copies. Placement and repair give spare slack to area
+       and power, and the one RTL change adds 602 cells of logic. The
+       core stays release 1.2's.
+     - Utilization at each stage: baseline 53.2% placed and 56.8%
+       routed, release 1.4 53.4% and 56.3% (``runs/baseline_1_4.rst``,
+       ``runs/release_1_4.rst``). The utilization script in ``make
+       signoff``, and the die goal of both configurations.
+   * - R42
+     - A power goal of 40.0 mW at 900 MHz lets a layout draw about 65 mW
+       more per 64-block chip than the released part's goal.
+     - medium
+     - 38.98 mW at 900 MHz and 43.31 mW at 1.0 GHz, the same energy per
+       cycle. The baseline missed the 1.0 GHz goal at 43.79 mW, and the
+       repair settings of ``flow/settings.tcl`` recover the difference.
+     - The power goals of both configurations in the sign-off runs, and
+       the power split by grade in ``runs/release_1_4.rst``.
+   * - R43
+     - Port budgets scaled by 0.9 take 44 to 61 ps from each port that
+       the logic outside the block cannot give back. With the
+       requirements' budgets, ``scan_en`` in the functional mode fails
+       835 endpoints at −59.1 ps on the 900 MHz layout.
+     - high
+     - The locked limits keep the requirements' budgets. The flow leaves
+       ``scan_en`` free, so its repair builds the tree for the 610 ps
+       budget at 1.0 GHz.
+     - The sdc and slack checks of ``viq_1ghz``. The ``scan_en`` class
+       after repair: +32.2 ps on the baseline and +30.2 ps on release
+       1.4 over all 10,347 pins (``make timing-classes``).
+   * - R44
+     - A retimed or pre-decoded pointer that is off by one on a wrap
+       under a kill passes sign-off's equiv and rtl checks, which
+       compare the netlists with the new RTL only.
+     - high
+     - Each RTL change for timing is proved against the fold-in
+       commit's RTL, sequentially from reset with ``scan_en`` low. The
+       commit-queue change adds no register and is proved at unit
+       level. The proof of the whole block gave no answer and is listed
+       as open.
+     - ``make equiv-rtl`` (exit 0) and ``make test-equiv-rtl`` (a
+       difference on a copy with one compare changed), both in CI. The
+       full testbench and deep seeds 1 to 40 before layout, and the
+       commit queue's unit test (``make test-unit-cq``, in CI).
+   * - R45
+     - The baseline was timed without ECO 1's gates, and their override
+       path, about −62 ps at 1.0 GHz, is in no class.
+     - medium
+     - The class table lists the override path, on the folded RTL's own
+       layout, before any fix.
+     - ``runs/baseline_1_4.rst``: +49.9 ps before repair and +125.8 ps
+       routed, since synthesis builds the override with the dispatch
+       unit. Release 1.4: +70.3 ps routed (``runs/release_1_4.rst``).
+   * - R46
+     - A 1.0 GHz grade that misses its target would still move the
+       900 MHz part onto a release signed off only at 900 MHz.
+     - medium
+     - Release 1.4 is made only when both levels pass, with
+       ``--release`` on both from a clean build.
+     - ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone, and
+       the README's release section.

@@ -21,16 +21,16 @@ LEF abstract ``views/viq.lef``. It is built from the routed layout as
 ``build/handoff/lef/viq.lef`` by ``make handoff-views`` and copied to
 ``views/`` by ``make update-views``. The outline is given below.
 
-==========  ==============================  ===========================
+==========  ==============================  =======================
 Item        Value                           Source
-==========  ==============================  ===========================
+==========  ==============================  =======================
 Class       ``BLOCK``, foreign ``viq 0 0``  ``views/viq.lef``
 Origin      (0, 0), the southwest corner    ``views/viq.lef``
 Die         119.664 x 179.280 um            ``views/viq.lef``
 Die area    21,453 um2                      ``views/viq.lef``
 Core        115.344 x 174.960 um            build/pnr/floorplan.rpt
 Core start  (2.160, 2.160)                  build/pnr/floorplan.rpt
-==========  ==============================  ===========================
+==========  ==============================  =======================
 
 2. Pins
 =======
@@ -43,32 +43,32 @@ edges and from west to east on the south edge, as listed below. A position
 is the centre of a pin, y on the west and east edges and x on the south
 edge.
 
-=====  =====  ======================================  =====  =======  =======
-Side   Layer  Group                                   Pins   First    Last
-=====  =====  ======================================  =====  =======  =======
-West   M4     ``disp_l0_*``                           190    2.124    41.964
-West   M4     ``disp_l1_*``                           190    42.204   82.044
-West   M4     ``disp_ready``                          1      82.236   82.236
-West   M4     ``wb_p0_*``                             73     82.476   97.644
-West   M4     ``wb_p1_*``                             73     97.884   113.052
-West   M4     ``wb_p2_*``                             73     113.244  128.460
-West   M4     ``wb_p3_*``                             73     128.652  143.868
-West   M4     ``cancel_*``                            24     144.060  148.908
-West   M4     ``cmt_l0_*``                            67     149.100  163.020
-West   M4     ``cmt_l1_*``                            67     163.260  177.180
-East   M4     ``iss_b0_*``                            170    2.124    45.756
-East   M4     ``iss_b1_*``                            170    45.996   83.532
-East   M4     ``vc_c0_*``                             17     83.772   87.516
-East   M4     ``vc_c1_*``                             17     87.756   91.500
-East   M4     ``vc_c2_*``                             17     91.740   95.532
-East   M4     ``iss_b2_*``                            170    95.772   133.260
-East   M4     ``iss_b3_*``                            170    133.500  177.132
-South  M5     ``clk``                                 1      3.180    3.180
-South  M5     ``scan_in[7:0]``, ``scan_out[7:0]``     16     3.948    58.044
-South  M5     ``rst_n``                               1      59.532   59.532
-South  M5     ``scan_en``                             1      60.156   60.156
-South  M5     ``scan_in[15:8]``, ``scan_out[15:8]``   16     61.644   115.692
-=====  =====  ======================================  =====  =======  =======
+=====  =====  =====================================  ====  =======  =======
+Side   Layer  Group                                  Pins  First    Last
+=====  =====  =====================================  ====  =======  =======
+West   M4     ``disp_l0_*``                          190   2.124    41.964
+West   M4     ``disp_l1_*``                          190   42.204   82.044
+West   M4     ``disp_ready``                         1     82.236   82.236
+West   M4     ``wb_p0_*``                            73    82.476   97.644
+West   M4     ``wb_p1_*``                            73    97.884   113.052
+West   M4     ``wb_p2_*``                            73    113.244  128.460
+West   M4     ``wb_p3_*``                            73    128.652  143.868
+West   M4     ``cancel_*``                           24    144.060  148.908
+West   M4     ``cmt_l0_*``                           67    149.100  163.020
+West   M4     ``cmt_l1_*``                           67    163.260  177.180
+East   M4     ``iss_b0_*``                           170   2.124    45.756
+East   M4     ``iss_b1_*``                           170   45.996   83.532
+East   M4     ``vc_c0_*``                            17    83.772   87.516
+East   M4     ``vc_c1_*``                            17    87.756   91.500
+East   M4     ``vc_c2_*``                            17    91.740   95.532
+East   M4     ``iss_b2_*``                           170   95.772   133.260
+East   M4     ``iss_b3_*``                           170   133.500  177.132
+South  M5     ``clk``                                1     3.180    3.180
+South  M5     ``scan_in[7:0]``, ``scan_out[7:0]``    16    3.948    58.044
+South  M5     ``rst_n``                              1     59.532   59.532
+South  M5     ``scan_en``                            1     60.156   60.156
+South  M5     ``scan_in[15:8]``, ``scan_out[15:8]``  16    61.644   115.692
+=====  =====  =====================================  ====  =======  =======
 
 On the south edge each ``scan_in[n]`` lies 3.6 to 3.648 um west of its
 ``scan_out[n]``, and the pairs repeat about every 7.2 um. On the west and
@@ -99,16 +99,16 @@ alternating in both directions (``flow/settings.tcl``). The bumps are
 listed below from the feed points that the layout flow writes
 (build/pnr/viq.sources.toml), which the LEF repeats.
 
-=====  ==================  =========================  ===========
-Net    Bump centre         M9 straps under the pad    Feed points
-=====  ==================  =========================  ===========
-VDD    (34.832, 39.640)    x 32.296, 38.296           6
-VSS    (34.832, 89.640)    x 29.296, 35.296, 41.296   9
-VDD    (34.832, 139.640)   x 32.296, 38.296           6
-VSS    (84.832, 39.640)    x 77.296, 83.296, 89.296   9
-VDD    (84.832, 89.640)    x 80.296, 86.296, 92.296   9
-VSS    (84.832, 139.640)   x 77.296, 83.296, 89.296   9
-=====  ==================  =========================  ===========
+===  =================  ========================  ===========
+Net  Bump centre        M9 straps under the pad   Feed points
+===  =================  ========================  ===========
+VDD  (34.832, 39.640)   x 32.296, 38.296          6
+VSS  (34.832, 89.640)   x 29.296, 35.296, 41.296  9
+VDD  (34.832, 139.640)  x 32.296, 38.296          6
+VSS  (84.832, 39.640)   x 77.296, 83.296, 89.296  9
+VDD  (84.832, 89.640)   x 80.296, 86.296, 92.296  9
+VSS  (84.832, 139.640)  x 77.296, 83.296, 89.296  9
+===  =================  ========================  ===========
 
 Each strap under a pad has three feed points, at the bump's y and
 5.333 um to either side, 21 for VDD and 27 for VSS. The straps are placed
@@ -125,14 +125,14 @@ straps, 2 um wide at a 6 um pitch for each net, as listed below. A VDD
 and a VSS strap alternate every 3 um with 1 um between them, so M8 and M9
 are full over the die. The spans give the strap ends.
 
-=====  ====  ==========  ======  ===================  ==================
-Layer  Net   Direction   Count   Centres (um)         Span (um)
-=====  ====  ==========  ======  ===================  ==================
-M9     VDD   vertical    19      x 8.296 to 116.296   y 7.080 to 177.080
-M9     VSS   vertical    19      x 5.296 to 113.296   y 4.080 to 174.080
-M8     VDD   horizontal  29      y 8.080 to 176.080   x 4.784 to 117.296
-M8     VSS   horizontal  29      y 5.080 to 173.080   x 3.888 to 115.132
-=====  ====  ==========  ======  ===================  ==================
+=====  ===  ==========  =====  ==================  ==================
+Layer  Net  Direction   Count  Centres (um)        Span (um)
+=====  ===  ==========  =====  ==================  ==================
+M9     VDD  vertical    19     x 8.296 to 116.296  y 7.080 to 177.080
+M9     VSS  vertical    19     x 5.296 to 113.296  y 4.080 to 174.080
+M8     VDD  horizontal  29     y 8.080 to 176.080  x 4.784 to 117.296
+M8     VSS  horizontal  29     y 5.080 to 173.080  x 3.888 to 115.132
+=====  ===  ==========  =====  ==================  ==================
 
 4. Keep-outs and routing layers
 ===============================
@@ -159,40 +159,43 @@ chip's tree with 2.43 fF at the slow corner (``views/viq_slow.lib``).
 
 The arrival at the block's 10,183 register and macro clock pins is given
 below in ps, taken midway between the early and late edge. It comes from
-the flow's timing step on the release 1.2 layout with extracted
-parasitics (``build/pnr/reports/clock_*.rpt``). In release 1.1 the
-project's clock report of the sign-off run gave the same figures as the
-flow.
+the flow's timing step on the release 1.4 layout with extracted
+parasitics (``build/pnr/reports/clock_*.rpt``). The tree does not depend
+on the grade.
 
 =======  ======  ===============  ======  ==============  =========
 Corner   Mean    Range            Skew    Port registers  Slew
 =======  ======  ===============  ======  ==============  =========
-slow     291.0   264.4 to 307.2   42.8    13.0            60.1
-typical  224.0   201.7 to 237.9   36.2    13.9            42.2
-fast     185.4   166.1 to 199.8   33.7    14.3            33.3
-Limit            350 (latest)     80      55              60 at TT
+slow     299.2   276.5 to 332.2   55.7    18.3            60.7
+typical  230.2   213.8 to 257.4   43.6    15.3            43.7
+fast     190.6   176.9 to 216.3   39.4    13.3            36.5
+Limit            350 (latest)     80      50              60 at TT
 =======  ======  ===============  ======  ==============  =========
 
-The port-register column gives the largest distance of the 1,589 port
+The port-register column gives the largest distance of the 1,591 port
 registers from the mean, and the slew is the worst at any clock pin. The
 slew limit applies at the typical corner (Pearlwort-VIQ specification,
-section 8.7). At the slow corner the worst clock pin, a register of the
-scalar operand table, sees 60.1 ps. The port budgets of section 6 count from the mean. For them
-to hold, the chip's tree must deliver the edge to ``clk`` earlier than to
-the chip's registers by the mean of the corner (291.0 ps at slow), so
-that the block's port registers and the chip's take the edge together.
+section 8.7), and the port registers keep within 50 ps, 5% of the
+1.0 GHz period. At the slow corner the worst clock pin, a register of the
+scalar operand table, sees 60.7 ps. The port budgets of section 6 count
+from the mean. For them to hold, the chip's tree must deliver the edge to
+``clk`` earlier than to the chip's registers by the mean of the corner
+(299.2 ps at slow), so that the block's port registers and the chip's
+take the edge together.
 
 6. Port budgets and timing models
 =================================
 
 The port budgets are the external delays of ``constraints/viq_func.sdc``,
 counted from the mean clock arrival at the block's registers (derived in
-Pearlwort-VIQ specification, section 8.6). They are listed below, and
-every minimum is 0 ps.
+Pearlwort-VIQ specification, sections 8.6 and 14.2). They are the same at
+both speed grades, which differ only in the period of ``core_clk``
+(1,111 ps and 1,000 ps). They are listed below, and every minimum is
+0 ps.
 
-===================================  ===  ===================
+===================================  ===  ==================
 Ports                                Dir  External, max (ps)
-===================================  ===  ===================
+===================================  ===  ==================
 ``disp_l*``                          in   500
 ``disp_ready``                       out  500
 ``wb_*``, ``cancel_*``               in   610
@@ -201,7 +204,7 @@ Ports                                Dir  External, max (ps)
 ``iss_*``                            out  445
 ``rst_n``, ``scan_en``, ``scan_in``  in   610
 ``scan_out``                         out  500
-===================================  ===  ===================
+===================================  ===  ==================
 
 In shift mode (``constraints/viq_shift.sdc``) every port has 4,000 ps,
 40% of the 10 ns period. The block's constraints drive every input with
@@ -211,7 +214,8 @@ repository the stand-alone copies of the hand-off (section 11), which hold
 its values resolved, are read instead.
 
 At chip level the block is timed with ``views/viq_slow.lib``,
-``views/viq_typical.lib`` and ``views/viq_fast.lib``. Their arcs are
+``views/viq_typical.lib`` and ``views/viq_fast.lib`` at either grade,
+since the models hold arcs and checks against ``clk`` but no period. Their arcs are
 referred to ``clk`` and hold the block's insertion delay, so the chip adds
 no clock latency for the block. Their content, as their header comments
 give it, is listed below.
@@ -399,7 +403,8 @@ File                        Contents                                  Committed
 ``lef/viq.lef``             LEF abstract                              ``views/``
 ``lib/viq_*.lib``           Timing models, slow, typical and fast     ``views/``
 ``spef/viq.*.spef``         Parasitics, slow, typical and fast        no
-``sdc/viq_*.sdc``           Stand-alone constraints, func and shift   no
+``sdc/viq_*.sdc``           Stand-alone constraints, func at 900 MHz  ``views/``
+                            and 1.0 GHz, and shift
 ``netlist/viq.v``           Netlist without taps, fill and decap      no
 ``netlist/viq_physical.v``  Netlist with every cell                   no
 ``ir/*_before.*``           Drop maps and tables of the first grid    no
@@ -415,11 +420,10 @@ maps and tables in them carry the grade in their names (such as
 Each view names in its header the layout commit it was built from, the
 last commit that changed ``rtl/``, ``constraints/``, ``flow/``,
 ``tools/`` or ``design.json``, marked ``-dirty`` when those have
-uncommitted changes. Release 1.3's hand-off is built from ECO 1's layout
-by ``make eco-signoff`` into ``build/eco1/handoff``, with the same files.
-Its LEF and Liberty views are committed under ``views/eco1/``, and its
-stamp adds the last commit of the ECO's script and RTL patch, as in
-``b5ea0df51054+eco-446bdafa6440`` (section 14). The manifest adds the commit of the build and the
+uncommitted changes. Release 1.3's hand-off is built from its commit
+(556559b) by its own ``make signoff``, and its views stand under
+``views/eco1/`` there, with the stamp ``b5ea0df51054+eco-446bdafa6440``
+(section 14). The manifest adds the commit of the build and the
 sign-off run with its verdict. A grade's drop files and activity are left
 out, as the manifest then states, when its sign-off run is missing or
 read another layout than the hand-off. They are never taken from an
@@ -462,19 +466,19 @@ either direction, while the worst figure of each kind stayed or improved.
 The worst figures of the two releases, from the view checks of the two
 clean builds (``block_CORNER.tsv``), are listed below in ps.
 
-======  ===================  =========  =========  ==========================
-Corner  Figure               1.0        1.1        Change of a port, range
-======  ===================  =========  =========  ==========================
-SS      Setup, input         1.5        1.5        -136.0 to +124.0
-SS      Hold, input          255.6      259.8      -106.1 to +109.1
-SS      Clock to output      626.2      590.7      -150.1 to +147.0
-TT      Setup, input         -21.2      -15.5      -76.9 to +82.1
-TT      Hold, input          200.0      200.6      -72.2 to +65.4
-TT      Clock to output      452.1      426.6      -99.6 to +91.6
-FF      Setup, input         -28.3      -25.4      -45.6 to +54.1
-FF      Hold, input          168.3      168.4      -47.6 to +37.9
-FF      Clock to output      351.8      331.5      -72.4 to +60.0
-======  ===================  =========  =========  ==========================
+======  ===============  =====  =====  =======================
+Corner  Figure           1.0    1.1    Change of a port, range
+======  ===============  =====  =====  =======================
+SS      Setup, input     1.5    1.5    -136.0 to +124.0
+SS      Hold, input      255.6  259.8  -106.1 to +109.1
+SS      Clock to output  626.2  590.7  -150.1 to +147.0
+TT      Setup, input     -21.2  -15.5  -76.9 to +82.1
+TT      Hold, input      200.0  200.6  -72.2 to +65.4
+TT      Clock to output  452.1  426.6  -99.6 to +91.6
+FF      Setup, input     -28.3  -25.4  -45.6 to +54.1
+FF      Hold, input      168.3  168.4  -47.6 to +37.9
+FF      Clock to output  351.8  331.5  -72.4 to +60.0
+======  ===============  =====  =====  =======================
 
 A chip that was timed with the 1.0 models must be timed again with the
 1.1 models, since single ports moved, even though no worst figure grew by
@@ -537,29 +541,29 @@ The move of each pin group from release 1.1, by the centres of its pins,
 is listed below in um. A negative move is south on the west and east
 edges and west on the south edge.
 
-=====  ======================================  ================
-Side   Group                                   Move (um)
-=====  ======================================  ================
-West   ``disp_l0_*``                           -0.528 to 0
-West   ``disp_l1_*``                           -1.008 to -0.480
-West   ``disp_ready``                          -1.008
-West   ``wb_p0_*``                             -1.200 to -0.960
-West   ``wb_p1_*``                             -1.392 to -1.152
-West   ``wb_p2_*``                             -1.584 to -1.344
-West   ``wb_p3_*``                             -1.776 to -1.536
-West   ``cancel_*``                            -1.824 to -1.728
-West   ``cmt_l0_*``                            -2.016 to -1.824
-West   ``cmt_l1_*``                            -2.160 to -1.968
-East   ``iss_b0_*``                            -0.576 to 0
-East   ``iss_b1_*``                            -1.104 to -0.528
-East   ``vc_c0_*``, ``vc_c1_*``, ``vc_c2_*``   -1.104 to -1.056
-East   ``iss_b2_*``                            -1.632 to -1.056
-East   ``iss_b3_*``                            -2.160 to -1.584
-South  ``clk``                                 0
-South  ``scan_in[7:0]``, ``scan_out[7:0]``     -0.816 to -0.048
-South  ``rst_n``, ``scan_en``                  -0.864
-South  ``scan_in[15:8]``, ``scan_out[15:8]``   -1.728 to -0.864
-=====  ======================================  ================
+=====  =====================================  ================
+Side   Group                                  Move (um)
+=====  =====================================  ================
+West   ``disp_l0_*``                          -0.528 to 0
+West   ``disp_l1_*``                          -1.008 to -0.480
+West   ``disp_ready``                         -1.008
+West   ``wb_p0_*``                            -1.200 to -0.960
+West   ``wb_p1_*``                            -1.392 to -1.152
+West   ``wb_p2_*``                            -1.584 to -1.344
+West   ``wb_p3_*``                            -1.776 to -1.536
+West   ``cancel_*``                           -1.824 to -1.728
+West   ``cmt_l0_*``                           -2.016 to -1.824
+West   ``cmt_l1_*``                           -2.160 to -1.968
+East   ``iss_b0_*``                           -0.576 to 0
+East   ``iss_b1_*``                           -1.104 to -0.528
+East   ``vc_c0_*``, ``vc_c1_*``, ``vc_c2_*``  -1.104 to -1.056
+East   ``iss_b2_*``                           -1.632 to -1.056
+East   ``iss_b3_*``                           -2.160 to -1.584
+South  ``clk``                                0
+South  ``scan_in[7:0]``, ``scan_out[7:0]``    -0.816 to -0.048
+South  ``rst_n``, ``scan_en``                 -0.864
+South  ``scan_in[15:8]``, ``scan_out[15:8]``  -1.728 to -0.864
+=====  =====================================  ================
 
 The chip's floorplan must take the new abstract. The die, every pin and
 the bump array moved, so the block's placement, the bump map and the
@@ -574,19 +578,19 @@ slew on ``clk`` and on the input and with 4 fF beyond each output's own
 capacitance, so they are not the view-check figures of section 12. The
 last column gives the range of change of a single port at the same point.
 
-======  ===================  =========  =========  ==========================
-Corner  Figure               1.1        1.2        Change of a port, range
-======  ===================  =========  =========  ==========================
-SS      Setup, input         -29.5      -53.9      -125.3 to +116.5
-SS      Hold, input          252.6      253.4      -94.8 to +105.2
-SS      Clock to output      568.2      618.3      -138.8 to +186.8
-TT      Setup, input         -46.0      -61.5      -80.6 to +68.8
-TT      Hold, input          194.0      195.6      -57.2 to +67.7
-TT      Clock to output      411.5      439.7      -87.4 to +121.6
-FF      Setup, input         -55.3      -67.2      -52.2 to +42.1
-FF      Hold, input          160.5      163.6      -32.1 to +45.0
-FF      Clock to output      320.1      335.7      -58.0 to +82.1
-======  ===================  =========  =========  ==========================
+======  ===============  =====  =====  =======================
+Corner  Figure           1.1    1.2    Change of a port, range
+======  ===============  =====  =====  =======================
+SS      Setup, input     -29.5  -53.9  -125.3 to +116.5
+SS      Hold, input      252.6  253.4  -94.8 to +105.2
+SS      Clock to output  568.2  618.3  -138.8 to +186.8
+TT      Setup, input     -46.0  -61.5  -80.6 to +68.8
+TT      Hold, input      194.0  195.6  -57.2 to +67.7
+TT      Clock to output  411.5  439.7  -87.4 to +121.6
+FF      Setup, input     -55.3  -67.2  -52.2 to +42.1
+FF      Hold, input      160.5  163.6  -32.1 to +45.0
+FF      Clock to output  320.1  335.7  -58.0 to +82.1
+======  ===============  =====  =====  =======================
 
 The worst setup figure fell at every corner and the worst hold figure
 grew by 0.8 to 3.1 ps. The worst clock-to-output figure grew by 50.1 ps
@@ -661,3 +665,48 @@ The port keeps +289.2 ps of setup slack at SS against the interface's
 500 ps budget (+298.9 ps in release 1.2), so the chip's timing of the
 link is changed only by that figure. The chip must be timed again with
 the 1.3 models.
+
+15. Changes from release 1.3
+============================
+
+Release 1.4 adds a 1.0 GHz part beside the 900 MHz part. Both take the
+same netlist and layout, with release 1.3's function, and release 1.2's
+outline, pins, pin order, bumps and power grid (Pearlwort-VIQ
+specification, section 14). What the chip sees of the change is listed
+below.
+
+=====================  ==================================================
+Item                   Change from release 1.3 (commit 556559b)
+=====================  ==================================================
+Function               None. CTRL and the ID revision are release 1.3's,
+                       and every port keeps its behaviour cycle for
+                       cycle.
+Outline, pins, bumps   Unchanged. ``views/viq.lef`` equals release 1.3's
+                       abstract apart from its layout stamp (``make
+                       compare-lef``), so the chip keeps its abstract,
+                       bump map and routing to the block.
+Timing models          New, ``views/viq_*.lib``, one set for both
+                       grades.
+Constraints            ``viq_func.sdc`` at 1,111 ps and
+                       ``viq_func_1ghz.sdc`` at 1,000 ps, with the same
+                       port budgets, and ``viq_shift.sdc``, all under
+                       ``views/``.
+GDS and netlist        New. The block is synthesized, placed and routed
+                       again at 1.0 GHz.
+Power at the workload  37.96 mW at 900 MHz and 42.18 mW at 1.0 GHz, at
+                       TT (runs ``rec_900`` and ``rec_1ghz``), against
+                       38.50 mW in release 1.3.
+IR drop                VDD 8.27 mV (1.18%) and VSS 8.12 mV (1.16%) at
+                       900 MHz, VDD 9.20 mV (1.31%) and VSS 9.03 mV
+                       (1.29%) at 1.0 GHz, against VDD 11.1 mV and VSS
+                       7.83 mV in release 1.3.
+Clock                  A new tree on the same pin. Insertion 299.5 ps
+                       and skew 49.1 ps at SS by sign-off, the latest pin
+                       332.2 ps by the clock report (section 5).
+Scan                   Chains stitched again, 16 of 635 or 636 flops.
+=====================  ==================================================
+
+The chip must be timed again with the new models at its grade, with the
+period of that grade on ``clk`` and the same port budgets. The part's
+grade is a matter of the chip's clock alone: the block has no pin or
+register that tells the grades apart.

@@ -331,3 +331,30 @@ register files, in um2. A dash marks a figure that the run does not give.
      - 0
      - 10,078 (all cells)
      - ``baseline_1_4.rst``
+   * - Power settings at the tree: spend_slack, area_per_power 1 or 2, on the baseline RTL
+     - clock tree
+     - +3.0 (flow)
+     - 0
+     - +6.5 (flow)
+     - -
+     - -
+     - -
+     - ``release_1_4.rst``
+   * - rec_1ghz: release 1.4 layout at 1.0 GHz, full sign-off with ``--record``
+     - sign-off
+     - +38.8
+     - 0
+     - +9.1
+     - -
+     - 0
+     - 9,984 (all cells)
+     - ``release_1_4.rst``, ``signoff.rst``
+   * - rec_900: the same layout at 900 MHz, full sign-off with ``--record``
+     - sign-off
+     - +149.9
+     - 0
+     - +9.1
+     - -
+     - 0
+     - 9,984 (all cells)
+     - ``release_1_4.rst``, ``signoff.rst``

@@ -485,3 +485,30 @@ nothing open or pending. The main bench alone reached 100% of lines and
 branches and caught 27 of 30 and 19 of 20 mutants, with survivors 4, 5,
 23 and 94 (``bench.rst``, sections 6.2 and 7.3; 23 is caught by the
 extra deep run, which does not count at a release).
+
+15. Release 1.4, runs rec_1ghz and rec_900
+==========================================
+
+Release 1.4 has two configurations on one layout: ``signoff/viq.toml``
+(level ``viq``, 900 MHz) and ``signoff/viq_1ghz.toml`` (level
+``viq_1ghz``, 1.0 GHz), which includes the locked
+``signoff/viq_1ghz.limits.toml``. Both read the same design files, the
+final layout of commit 799f26d and the views of ea7abc6, and set the
+period of the functional mode through ``CORE_PERIOD_PS``. Run
+``rec_1ghz`` and then ``rec_900``, both with ``--record``, gave the
+verdicts below and wrote 18 figures of each level into ``signoff.csv``.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  goals        4 of 4 items passed
+   SIGNOFF PASS viq_1ghz: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   figures: power_mw=42.178 period_ns=1 setup_slack_ns=0.038848 hold_slack_ns=0.009094
+
+   SIGNOFF PASS viq: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   figures: power_mw=37.957 period_ns=1.111 setup_slack_ns=0.14985 hold_slack_ns=0.009094
+
+The baseline of the folded RTL at 1.0 GHz (``rec_base_1ghz``, commit
+bb900bc with the configuration of 59afef0, ``baseline_1_4.rst``) failed
+only its power goal, at 43.789 mW, and the rebuilt check, since its views
+were not built. ``release_1_4.rst`` sets both grades beside release 1.3.
