@@ -209,6 +209,52 @@ The input paths take 319 more buffers than in release 1.3. The pin
 registers' clock spread grew from 14.7 to 18.4 ps with the new tree, and
 every input path with 0 ps of minimum delay pays it at FF.
 
+The workload power is split below by group and by unit with
+``scripts/power_groups.py`` on the folders of both runs, in mW. Release
+1.3's split is release 1.2's (run ``rec3``, ``release_1_2.rst``, section
+5), since ECO 1 left the workload's power at 38.50 mW and added no cell on
+its paths.
+
+===========================  ==========  ==========  ==========
+Group                        1.3         1.4, 900    1.4, 1.0
+===========================  ==========  ==========  ==========
+Register clock pins          5.078       5.081       5.650
+Register data pins           1.530       1.537       1.709
+Register output nets         0.977       1.027       1.142
+Clock tree                   5.804       5.196       5.778
+Enable logic                 0.063       0.060       0.067
+Leaf gate enables            0.177       0.154       0.171
+Data wiring                  6.795       6.752       7.508
+Other logic                  4.305       4.332       4.817
+Leakage                      0.083       0.135       0.135
+Register files               13.692      13.684      15.202
+Total                        38.503      37.957      42.178
+===========================  ==========  ==========  ==========
+
+===========================  ==========  ==========  ==========
+Unit                         1.3         1.4, 900    1.4, 1.0
+===========================  ==========  ==========  ==========
+u_dispatch                   1.232       1.277       1.420
+u_scalar_table               6.591       6.559       7.287
+u_cancel                     0.084       0.084       0.094
+u_bank0                      2.502       2.576       2.862
+u_bank1                      2.402       2.470       2.745
+u_bank2                      2.493       2.405       2.673
+u_bank3                      2.521       2.424       2.694
+u_commit_queue               0.997       1.067       1.185
+Top level                    0.178       0.211       0.234
+Clock tree                   5.810       5.201       5.782
+Register files               13.692      13.684      15.202
+Total                        38.503      37.957      42.178
+===========================  ==========  ==========  ==========
+
+At 900 MHz release 1.4 draws 0.55 mW less than release 1.3. The SLVT
+cells add 0.05 mW of leakage and the commit queue's outcome logic
+0.07 mW, and the new tree pays for both with 0.61 mW less clock power:
+its 1,134 cells against 1,331 in release 1.2. Every other group moves by
+0.05 mW or less. At 1.0 GHz every dynamic group grows by the ratio of
+the clocks, and the total is 42.18 mW against the goal of 43.31 mW.
+
 6. Classes of the baseline, routed
 ==================================
 
