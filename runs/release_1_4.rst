@@ -62,9 +62,11 @@ multiplexer (833 ps) and the table's decode and OR of the grants into
 a slot's state through the banks' select back to the slot, and the
 completion and kill paths share its tail.
 
-Three changes were tried on a copy of the RTL, each proved at unit level
-against aa68cd7 and run through the 54 runs of the locked testbench,
-which passed with logs equal to the baseline's line for line.
+The three changes below were weighed. The first two were built on a copy
+of the RTL, proved at unit level against aa68cd7 (exit 0, and a copy
+without the allocation bypass gave a difference), and run through the 54
+runs of the locked testbench, which passed with logs equal to the
+baseline's line for line. The third was weighed from the RTL alone.
 
 =======================================================  ==================================
 Change                                                   Outcome
@@ -87,10 +89,14 @@ in 2,751 s), and the first puts logic between a port and its register,
 which section 8.6 of the specification rules out for every port. Neither
 was taken into release 1.4. With the loop unchanged, its worst path
 before repair is 27 cells and arrives at 1,123.8 ps in LVT, so it meets
-the period only with SLVT cells, which synthesis and repair put on it.
-The share of SLVT stays at 9.4% placed and 8.6% routed, against the
-limit of 25%. The loop stays listed as the class that the RTL does not
-close.
+the period only with SLVT cells, which synthesis and repair put on it,
+within the limit of 25%. The loop stays listed as the class that the RTL
+does not close.
+
+The SLVT share of release 1.4 is 7.9% of the synthesized cells (4,543,
+chosen by synthesis), 9.4% after setup repair at placement and 8.6% of
+the final netlist. No register has a clock offset (useful skew): every
+class closes without one.
 
 3. Power
 ========
