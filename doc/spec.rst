@@ -685,7 +685,11 @@ figure was 1.5 mW above the estimate, because the 880 leaf gates needed a
 level of clock buffers of their own. The goal of release 1.1 was 40.0 mW.
 Release 1.2 may draw no more than release 1.1's 38.98 mW. Its sign-off
 run ``rec3`` gave 38.50 mW, with register clock pins at 5.08 mW and the
-clock tree at 5.80 mW (``release_1_2.rst``).
+clock tree at 5.80 mW (``release_1_2.rst``). Release 1.4 keeps that goal at
+900 MHz and has 43.31 mW at 1.0 GHz, the same energy per cycle. Its one
+layout draws 37.96 mW at 900 MHz and 42.18 mW at 1.0 GHz (runs
+``rec_900`` and ``rec_1ghz``), with register clock pins at 5.08 and
+5.65 mW and the clock tree at 5.20 and 5.78 mW (``release_1_4.rst``).
 
 9. Floorplan
 ============
