@@ -66,10 +66,12 @@ if {[catch {
 
     # Clock, derates and loads of the same constraints. The model's arcs are
     # written without derates, which the top applies, while its checks
-    # already hold them.
+    # already hold them. Plain variables, such as the grade's period, are
+    # set first.
     set channel [open $::env(VIEW_SDC)]
     foreach line [split [read $channel] "\n"] {
-        if {[regexp {^\s*(create_clock|set_clock_uncertainty|set_load)\s} $line]
+        if {[regexp {^\s*set\s+\w+\s+[^\[\s]+\s*$} $line]
+                || [regexp {^\s*(create_clock|set_clock_uncertainty|set_load)\s} $line]
                 || ([regexp {^\s*set_timing_derate\s} $line] && ![string match *get_lib_cells* $line])} {
             eval $line
         }
