@@ -358,3 +358,12 @@ register files, in um2. A dash marks a figure that the run does not give.
      - 0
      - 9,984 (all cells)
      - ``release_1_4.rst``, ``signoff.rst``
+   * - clean15: clean ``make signoff SIGNOFF_FLAGS=--release`` of ae465af
+     - sign-off
+     - +38.8 (1.0 GHz), +149.9 (900)
+     - 0
+     - +9.1
+     - -
+     - 0
+     - 9,984 (all cells)
+     - ``signoff.rst``

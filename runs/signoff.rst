@@ -512,3 +512,39 @@ The baseline of the folded RTL at 1.0 GHz (``rec_base_1ghz``, commit
 bb900bc with the configuration of 59afef0, ``baseline_1_4.rst``) failed
 only its power goal, at 43.789 mW, and the rebuilt check, since its views
 were not built. ``release_1_4.rst`` sets both grades beside release 1.3.
+
+16. Clean make signoff of ae465af, run clean15
+==============================================
+
+``make signoff SIGNOFF_FLAGS=--release`` was run from a fresh clone of
+commit ae465af, with ``build/`` a link to an empty folder. It
+synthesized and laid out the block once, with the netlist, final DEF,
+LEF, Liberty and SDC views byte for byte equal to the working build's
+and the GDS equal but for its date records (BGNLIB and BGNSTR), and ran
+both configurations with ``--release``.
+
+.. code-block:: text
+
+   SIGNOFF PASS viq: 30 passed; not applicable: frozen, antenna, levels, faults
+   sign-off run of viq took 1620 s
+   SIGNOFF PASS viq_1ghz: 30 passed; not applicable: frozen, antenna, levels, faults
+   VIEW CHECK FAIL: can't read "core_period": no such variable
+   HANDOFF CHECKS FAIL: timing-slow timing-typical timing-fast
+   the check did not run or missed the fault changed-arc
+   SIGN-OFF FAIL: handoff-checks test-signoff-scripts
+   make signoff exit 2, wall 3774 s
+
+Both runs reported ``release`` true, with the lock and record checks
+passing, but two of the project's scripts failed. The Liberty timing
+check of the views evaluates only the clock, uncertainty, load and
+derate lines of the constraints, and since the period became a variable
+its ``create_clock`` line named an unset variable. The check now also
+evaluates plain variable settings (commit ce76a8a), and passes at the
+three corners with its fault case caught. The other scripts passed:
+floorplan and feed points, scan shift, the four-state run, the clock
+report, SLVT share, utilization, drop maps and split at both grades, the
+hand-off of both grades, the LEF comparison with release 1.3 and the
+hold-buffer count, and the fault cases of each up to the view checks.
+The fault cases of the grade hand-off and of the LEF comparison did not
+run, since make stopped at the failed one before them. Commit ae465af is
+therefore not a release.
