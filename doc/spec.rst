@@ -619,8 +619,9 @@ for that reason. The 80 ps skew is split as 30 ps
 between taps, 40 ps within a tap's leaf tree and 10 ps between a gate and the
 buffer level it replaces. A fine gate of section 6.1 stands in place of
 the last leaf level, so it adds no level, and the leaf gates' own taps
-are balanced against the other branches like any tap. Registers on port paths must also lie within 55 ps
-(5% of the period) of the mean clock arrival at every corner, and clock-pin
+are balanced against the other branches like any tap. Registers on port paths must also lie within 5% of the
+period of the mean clock arrival at every corner (55 ps at 900 MHz and
+50 ps at 1.0 GHz, which the one layout of release 1.4 keeps), and clock-pin
 slew within 60 ps at the typical corner. The project's insertion and skew
 script gives the figures after the tree, and sign-off checks the port
 registers and slew.
