@@ -367,3 +367,12 @@ register files, in um2. A dash marks a figure that the run does not give.
      - 0
      - 9,984 (all cells)
      - ``signoff.rst``
+   * - clean16: clean ``make signoff SIGNOFF_FLAGS=--release`` of ce76a8a, release 1.4
+     - sign-off
+     - +38.8 (1.0 GHz), +149.9 (900)
+     - 0
+     - +9.1
+     - -
+     - 0
+     - 9,984 (all cells)
+     - ``signoff.rst``

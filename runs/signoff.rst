@@ -548,3 +548,50 @@ hold-buffer count, and the fault cases of each up to the view checks.
 The fault cases of the grade hand-off and of the LEF comparison did not
 run, since make stopped at the failed one before them. Commit ae465af is
 therefore not a release.
+
+17. Release 1.4, clean make signoff of ce76a8a, run clean16
+===========================================================
+
+``make signoff SIGNOFF_FLAGS=--release`` was run again from a fresh clone
+of commit ce76a8a, with ``build/`` a link to an empty folder. The
+synthesized netlist, final DEF, final netlist and the LEF, Liberty and
+SDC views came out byte for byte equal to the working build's. Both
+sign-off runs passed with ``--release``, and every project script and
+the fault case of each passed.
+
+.. code-block:: text
+
+   SIGNOFF PASS viq: 30 passed; not applicable: frozen, antenna, levels, faults
+   sign-off run of viq took 1452 s
+   SIGNOFF PASS viq_1ghz: 30 passed; not applicable: frozen, antenna, levels, faults
+   sign-off run of viq_1ghz took 1442 s
+   SCAN CHECK PASS
+   XPROP PASS
+   CLOCK REPORT PASS (slow, typical, fast)
+   VT SHARE PASS: SLVT 8.6% of 68836 cells, limit 25%
+   UTILIZATION PASS: routed 56.3%, target 54%, at most 57%
+   HANDOFF CHECKS PASS
+   LEF COMPARE PASS: build/handoff/lef/viq.lef equals release 1.3's abstract apart from the layout stamp
+   HOLD BUFFERS PASS: 3634 hold buffers, at most 3883
+   SIGN-OFF SCRIPTS PASS
+   make signoff exit 0, wall 3641 s
+
+Both reports give ``release`` true, with nothing left out or pending, and
+their lock, record and rebuilt checks passed. The hand-off manifest names
+both runs.
+
+.. code-block:: text
+
+   900mhz      build/signoff/viq
+               SIGNOFF PASS viq: 30 passed; not applicable: antenna, faults,
+               frozen, levels
+               power 37.96 mW, worst drop 8.27 mV (1.18%)
+   1ghz        build/signoff/viq_1ghz
+               SIGNOFF PASS viq_1ghz: 30 passed; not applicable: antenna,
+               faults, frozen, levels
+               power 42.18 mW, worst drop 9.2 mV (1.31%)
+
+Release 1.4 is commit ce76a8a. The ``--release`` runs were made by
+``make signoff`` itself on the clean build, in place of a separate
+``signoff run --release`` on each configuration after it, so that the
+build was signed off once at each grade.
