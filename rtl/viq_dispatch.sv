@@ -78,7 +78,8 @@ module viq_dispatch
   localparam int BUSY_N   = 1 << VTAG_W;
   localparam int CREDIT_W = CQ_IDX_W + 2;
 
-  localparam logic [63:0] ID_VALUE = CFG_ID_BASE | {48'b0, CFG_REVISION, 8'b0} | 64'(DEPTH);
+  // The revision field (ID bits 15:8) comes from the metal ID cells
+  localparam logic [63:0] ID_FIXED = CFG_ID_BASE | 64'(DEPTH);
 
   // ------------------------------------------------------------------------
   // Pin registers
@@ -348,6 +349,14 @@ module viq_dispatch
   logic [1:0]                            ctrl_write;
   logic [1:0][7:0]                       config_addr;
   logic [1:0][63:0]                      config_read;
+  logic [7:0]                            id_revision;
+  logic [63:0]                           id_value;
+
+  viq_metal_id u_metal_id (
+    .revision (id_revision)
+  );
+
+  assign id_value = ID_FIXED | {48'b0, id_revision, 8'b0};
 
   // A packet with a branch mask is never applied, whatever was resolved
   // at this edge, and retires with an exception.
@@ -385,7 +394,7 @@ module viq_dispatch
     for (int l = 0; l < 2; l++) begin
       config_read[l] = '0;
       if (config_addr[l] == CFG_ADDR_ID) begin
-        config_read[l] = ID_VALUE;
+        config_read[l] = id_value;
       end else if (config_addr[l] == CFG_ADDR_CTRL) begin
         if (l == 0) begin
           config_read[l] = 64'(ctrl_q);

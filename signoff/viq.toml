@@ -98,6 +98,7 @@ max    = 21454
 [[extra_bench]]
 top      = "viq_tb"
 files    = ["models/fakeregfile_32x46.v", "models/fakeregfile_64x64.v", "models/ICGx2_ASAP7_75t_L.v",
+            "models/TIEHIx1_ASAP7_75t_L.v", "models/TIELOx1_ASAP7_75t_L.v",
             "tb/viq_ref_model.sv", "tb/viq_tb_if.sv", "tb/viq_bench.sv", "tb/viq_tb.sv"]
 plusargs = ["+test=directed_e", "+test=deep +seed=10", "+test=directed_f"]
 
