@@ -12,6 +12,7 @@ set out $::env(PNR_DIR)
 # Repair and legalize
 # --------------------------------------------------------------------------
 
+protect_spares
 estimate_parasitics -placement
 repair_design
 detailed_placement -max_displacement $max_displacement
@@ -52,6 +53,8 @@ foreach end $ends {
     set pin [get_full_name [$end pin]]
     if {![regsub {/[^/]*$} $pin {} inst]} {
         set unit ports
+    } elseif {[string match ${spare_prefix}* $inst]} {
+        set unit spares
     } elseif {![regexp {^([^.]+)\.} $inst -> unit] && ![regexp {^([a-z]+_[a-z0-9]+)} $inst -> unit]} {
         set unit top
     }

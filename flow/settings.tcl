@@ -228,6 +228,40 @@ proc bump_sites {die_x0 die_y0 die_x1 die_y1} {
 }
 
 # --------------------------------------------------------------------------
+# Spare cells and metal ID
+# --------------------------------------------------------------------------
+
+# Forty groups: four columns spread west of the payload macros' halo and
+# one down the middle of the east strip, eight rows in each. A group sits
+# in one row, in this order, with its tie-low cell in the middle.
+set spare_prefix      spare_
+set spare_west_columns 4
+set spare_rows        8
+set spare_cells {
+    sdfh0  SDFHx1_ASAP7_75t_L
+    inv0   INVx2_ASAP7_75t_L
+    nand0  NAND2x1_ASAP7_75t_L
+    nor0   NOR2x1_ASAP7_75t_L
+    aoi22  AOI22x1_ASAP7_75t_L
+    oa21   OA21x2_ASAP7_75t_L
+    buf    BUFx4_ASAP7_75t_L
+    tielo  TIELOx1_ASAP7_75t_L
+    tiehi  TIEHIx1_ASAP7_75t_L
+    xor    XOR2x1_ASAP7_75t_L
+    oai22  OAI22x1_ASAP7_75t_L
+    nor1   NOR2x1_ASAP7_75t_L
+    nand1  NAND2x1_ASAP7_75t_L
+    inv1   INVx2_ASAP7_75t_L
+    sdfh1  SDFHx1_ASAP7_75t_L
+}
+
+# The metal ID pairs stand in one row beside the CTRL register, which
+# release 1.4 placed at about (9.2, 74.3) um, on the west edge by the
+# dispatch pins. Pairs run from bit 8 in the west, high cell first.
+set metal_id_pattern {u_dispatch.u_metal_id.u_rev*}
+set metal_id_point   {13.0 74.3}
+
+# --------------------------------------------------------------------------
 # Placement and routing layers
 # --------------------------------------------------------------------------
 
@@ -355,6 +389,7 @@ proc read_stage {corners def} {
     set_routing_layers -signal $signal_layers -clock $clock_layers
     set_opt_config -spend_slack $spend_slack -area_per_power $area_per_power
     set_power_test -vectorless
+    protect_spares 0
 }
 
 # Cells added by a stage join the supply nets
@@ -372,6 +407,31 @@ proc protect_cells {} {
         if {[string match clock_* $name] || [string match port_buffer_* $name]
                 || [string match ICG* [[$inst getMaster] getName]]} {
             set_dont_touch [get_cells $name]
+        }
+    }
+    protect_spares
+}
+
+# Spare and metal ID cells keep their masters, and the spares' tie nets
+# get no buffers. Every stage protects them as it reads the layout,
+# because the tree builder buffers tie nets as a side task. The spare
+# flops stay free until the tree is built, because it cannot connect a
+# dont-touch register.
+proc protect_spares {{flops 1}} {
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[string match $::metal_id_pattern $name]} {
+            set_dont_touch [get_cells $name]
+        } elseif {[string match ${::spare_prefix}* $name]} {
+            if {$flops || ![[$inst getMaster] isSequential]} {
+                set_dont_touch [get_cells $name]
+            }
+        }
+    }
+    foreach net [$block getNets] {
+        if {[string match ${::spare_prefix}*_low [$net getName]]} {
+            set_dont_touch [get_nets [$net getName]]
         }
     }
 }
