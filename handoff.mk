@@ -155,21 +155,21 @@ update-views: $(HANDOFF_VIEWS)
 	cp $(HANDOFF_VIEWS) views/
 
 # --------------------------------------------------------------------------
-# Abstract against release 1.3
+# Abstract against release 1.4
 # --------------------------------------------------------------------------
 
-# The chip keeps release 1.3's abstract, so the built LEF must equal it
+# The chip keeps release 1.4's abstract, so the built LEF must equal it
 # but for the line that names the layout's commit
-LEF_RELEASE_1_3 = 556559b:views/eco1/viq.lef
+LEF_RELEASE_1_4 = ce76a8a:views/viq.lef
 
 # $(1) LEF to compare, $(2) log
 define lef_compare
-git show $(LEF_RELEASE_1_3) | grep -v '^# layout ' > $(HANDOFF_WORK)/viq_release_1_3.lef; \
+git show $(LEF_RELEASE_1_4) | grep -v '^# layout ' > $(HANDOFF_WORK)/viq_release_1_4.lef; \
 grep -v '^# layout ' $(1) > $(HANDOFF_WORK)/viq_compared.lef; \
-if diff $(HANDOFF_WORK)/viq_release_1_3.lef $(HANDOFF_WORK)/viq_compared.lef > $(2); then \
-  echo "LEF COMPARE PASS: $(1) equals release 1.3's abstract apart from the layout stamp"; \
+if diff $(HANDOFF_WORK)/viq_release_1_4.lef $(HANDOFF_WORK)/viq_compared.lef > $(2); then \
+  echo "LEF COMPARE PASS: $(1) equals release 1.4's abstract apart from the layout stamp"; \
 else \
-  echo "LEF COMPARE FAIL: $(1) differs from release 1.3's abstract in $$(grep -c '^[<>]' $(2)) lines"; head -n 8 $(2); false; \
+  echo "LEF COMPARE FAIL: $(1) differs from release 1.4's abstract in $$(grep -c '^[<>]' $(2)) lines"; head -n 8 $(2); false; \
 fi
 endef
 

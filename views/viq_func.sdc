@@ -3,7 +3,7 @@
 # ==========================================================================
 
 # Hand-off copy of viq_func.sdc at a core clock period of 1111 ps
-# for the routed layout (commit 799f26d4411e),
+# for the routed layout (commit 46b70bc15eef),
 # written by scripts/handoff_sdc.tcl. The reference register of the port
 # budgets, the propagated clock and the mode are resolved, so the file
 # needs no helper.
@@ -50,7 +50,7 @@ set_case_analysis 0 [get_ports scan_en]
 # Port budgets against the mean clock arrival
 # --------------------------------------------------------------------------
 
-set outside [list -clock core_clk -reference_pin [get_pins {u_bank3.g_entry[3].cq_idx_r[5]$_DFFE_PP_/CLK}]]
+set outside [list -clock core_clk -reference_pin [get_pins {u_bank0.g_entry[9].src_tag_r[6]$_DFFE_PP_/CLK}]]
 
 # Dispatch link
 set_input_delay  {*}$outside -max 500 [get_ports disp_l*]
