@@ -69,6 +69,12 @@ SCAN_PINS = {"SE", "SI"}
 
 PHYSICAL_CLASSES = {"WELLTAP", "SPACER", "ENDCAP"}
 
+# Spare groups by the group field of their names, and the metal ID cells
+SPARE_GROUP = re.compile(r"spare_(c[0-9]+r[0-9]+)_")
+METAL_ID = re.compile(r"u_dispatch[./]u_metal_id[./]u_rev")
+SPARE_COLOUR = "#ffd21f"
+METAL_ID_COLOUR = "#e0001b"
+
 DEFAULT_LEFS = ("asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_R_1x_220121a.lef",
                 "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeregfile_32x46.lef", "fakeregfile_64x64.lef")
 
@@ -619,6 +625,26 @@ def draw(design, units, physical, cell_masters, path, mark=None, mark_label=""):
             axes.add_patch(Rectangle(box[:2], box[2], box[3], facecolor="black", linewidth=0,
                                      zorder=5))
 
+    # Spare groups and the metal ID row, as bars along their row. A group is
+    # one cell row high, too thin to see at this scale, so the bar is drawn
+    # taller than the row about its centre.
+    spare_boxes = {}
+    for cell, (name, _, x, y, orient) in enumerate(design.components):
+        found = SPARE_GROUP.match(name) or (METAL_ID.match(name) and ("metal ID",))
+        if not found:
+            continue
+        key = found[0] if isinstance(found, tuple) else found.group(1)
+        width, height = orient_size(cell_masters[cell].width, cell_masters[cell].height, orient)
+        box = spare_boxes.setdefault(key, [x, y, x + width, y + height])
+        box[0], box[1] = min(box[0], x), min(box[1], y)
+        box[2], box[3] = max(box[2], x + width), max(box[3], y + height)
+    bar_height = 1.6
+    for key, (left, bottom, right, top) in spare_boxes.items():
+        fill = METAL_ID_COLOUR if key == "metal ID" else SPARE_COLOUR
+        axes.add_patch(Rectangle((left, (bottom + top - bar_height) / 2), right - left, bar_height,
+                                 facecolor=fill, edgecolor="black", linewidth=0.3, zorder=6))
+    spare_groups = len(spare_boxes) - ("metal ID" in spare_boxes)
+
     # Pins as ticks outside the die, grouped by interface
     tick = 2.4
     segments, tick_colours = [], []
@@ -666,6 +692,12 @@ def draw(design, units, physical, cell_masters, path, mark=None, mark_label=""):
     handles[CLOCK] = Line2D([], [], marker="o", markersize=3, linestyle="none", color="black",
                             label="clock tree")
     handles.append(MacroKey(label="macro, pins"))
+    if spare_groups:
+        handles.append(Patch(facecolor=SPARE_COLOUR, edgecolor="black", linewidth=0.3,
+                             label=f"spare group ({spare_groups})"))
+    if "metal ID" in spare_boxes:
+        handles.append(Patch(facecolor=METAL_ID_COLOUR, edgecolor="black", linewidth=0.3,
+                             label="metal ID row"))
     if marked:
         handles.append(Line2D([], [], marker="o", markersize=5, linestyle="none", markerfacecolor="none",
                               markeredgecolor="#e0001b", label=f"{mark_label} ({len(marked)})"))
