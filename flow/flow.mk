@@ -126,7 +126,7 @@ $(PNR_DIR)/ir_estimate/ir_estimate.rpt: $(PNR_DIR)/2_pdn.def scripts/ir_estimate
 	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/ir_estimate.py $(PNR_DIR)/floorplan.json \
 	    $(PNR_DIR)/ir_estimate --def $(PNR_DIR)/2_pdn.def
 
-$(PNR_DIR)/floorplan_check.ok: $(PNR_DIR)/6_detail_place.def scripts/check_floorplan.tcl $(FLOW_SETTINGS)
+$(PNR_DIR)/floorplan_check.ok: $(PNR_DIR)/6_detail_place.def $(PNR_DIR)/3_spares.def scripts/check_floorplan.tcl $(FLOW_SETTINGS)
 	@rm -f $@
 	CHECK_DEF=$(PNR_DIR)/6_detail_place.def $(PNR_ENV) $(PNR_RUN) scripts/check_floorplan.tcl \
 	    > $(PNR_DIR)/floorplan_check.log 2>&1 || { cat $(PNR_DIR)/floorplan_check.log; exit 1; }
@@ -193,6 +193,39 @@ test-hold-buffers: scripts/hold_buffers.py tests/cases/hold_buffers_faults.py
 	    || { cat $(HOLD_CASES)/over_limit.log; echo "hold buffer limit did not run"; exit 1; }
 	@echo "hold buffer count rejected the broken layouts and the count over its limit"
 
+# Distance from every logic cell to the nearest spare of each kind
+$(PNR_DIR)/reports/spare_reach.rpt: $(PNR_DIR)/final.def scripts/spare_reach.py scripts/hold_buffers.py
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/spare_reach.py $< --out $@ || { rm -f $@; exit 1; }
+
+# The reach must measure the small case exactly, and reject each broken
+# copy of it and the placed layout with its east column of groups moved
+SPARE_CASES = $(PNR_DIR)/tests/spare_reach
+SPARE_REACH = PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/spare_reach.py
+
+test-spare-reach: $(PLACED_DEF) scripts/spare_reach.py tests/cases/spare_reach_faults.py
+	@mkdir -p $(SPARE_CASES)
+	$(PYTHON) tests/cases/spare_reach_faults.py $(SPARE_CASES) --placed $(PLACED_DEF)
+	@$(SPARE_REACH) $(SPARE_CASES)/good.def > $(SPARE_CASES)/good.log 2>&1 \
+	    || { cat $(SPARE_CASES)/good.log; echo "spare reach failed the good case"; exit 1; }
+	@for kind in "sdfh  *80" "inv  *80" "nand2  *80" "nor2  *80" "aoi22  *40" "oai22  *40" "oa21  *40" \
+	        "xor2  *40" "buf  *40" "tielo  *40" "tiehi  *40"; do \
+	    grep -q "^$$kind  *3  *15.00  *8.33  *40.000  *35.000  u_dispatch.u_metal_id.u_rev8_hi$$" $(SPARE_CASES)/good.log \
+	        || { cat $(SPARE_CASES)/good.log; echo "spare reach mismeasured: $$kind"; exit 1; }; \
+	done
+	@grep "^SPARE REACH PASS" $(SPARE_CASES)/good.log
+	@for case in "xor_moved:beyond 30.0 um: xor2 350.00 um at far$$" \
+	        "column_removed:32 whole groups of 15 spares, 40 needed" "tiehi_removed:no spares of kind tiehi" \
+	        "no_components:has no COMPONENTS section" "unknown_master:master INVx1_ASAP7_75t_Q, which no LEF" \
+	        "east_column_moved:beyond 30.0 um: sdfh "; do \
+	    name=$${case%%:*}; \
+	    if $(SPARE_REACH) $(SPARE_CASES)/$$name.def > $(SPARE_CASES)/$$name.log 2>&1; then \
+	        echo "spare reach passed $$name.def"; exit 1; \
+	    fi; \
+	    grep "^SPARE REACH FAIL: .*$${case#*:}" $(SPARE_CASES)/$$name.log \
+	        || { tail -n 5 $(SPARE_CASES)/$$name.log; echo "spare reach did not reject $$name.def as expected"; exit 1; }; \
+	done
+	@echo "spare reach measured the good case and rejected the broken layouts"
+
 # Cells by unit, synthesized and final
 $(PNR_DIR)/reports/units_synth.rpt: $(NETLIST) scripts/unit_cells.py scripts/hold_buffers.py
 	@mkdir -p $(@D)
@@ -215,7 +248,7 @@ $(PNR_DIR)/lib/.done: scripts/strip_macro_power.py
 .PHONY: floorplan pdn place pnr ir-estimate check-floorplan test-check-floorplan timing-classes timing-classes-placed \
         check-sources test-check-sources \
         layout-picture macro-power-libs cts route eco timing gds final \
-        hold-buffers hold-buffers-cts test-hold-buffers unit-cells FORCE
+        hold-buffers hold-buffers-cts test-hold-buffers spare-reach test-spare-reach unit-cells FORCE
 FORCE:
 
 floorplan: $(PNR_DIR)/1_floorplan.def
@@ -234,6 +267,7 @@ check-floorplan: $(PNR_DIR)/floorplan_check.ok
 layout-picture: $(PNR_DIR)/$(DESIGN_NAME)_placed.png
 macro-power-libs: $(PNR_DIR)/lib/.done
 hold-buffers: $(PNR_DIR)/reports/hold_buffers.rpt
+spare-reach: $(PNR_DIR)/reports/spare_reach.rpt
 hold-buffers-cts: $(PNR_DIR)/reports/hold_buffers_cts.rpt
 unit-cells: $(PNR_DIR)/reports/units_synth.rpt $(PNR_DIR)/reports/units_final.rpt
 timing-classes: $(CLASS_REPORTS)
@@ -247,8 +281,14 @@ test-check-floorplan: $(PNR_DIR)/6_detail_place.def
 	fi
 	@grep -q "^FLOORPLAN CHECK FAIL" $(PNR_DIR)/floorplan_faults.log \
 	    || { tail -n 20 $(PNR_DIR)/floorplan_faults.log; echo "floorplan check did not run"; exit 1; }
-	@for check in orientation pins keep-outs chains bump-straps; do \
+	@for check in orientation pins keep-outs chains spares bump-straps; do \
 	    grep "^FAIL $$check:" $(PNR_DIR)/floorplan_faults.log \
 	        || { echo "floorplan check missed the fault in $$check"; exit 1; }; \
+	done
+	@for fault in "spare_c1r2_nand0 Y drives" "spare_c2r5_nor1 A on" "spare_c2r3_sdfh1 CLK behind clock gate" \
+	        "spare_c3r1_xor moved" "spare_c4r6_buf is BUFx2" "spare_c0r7_inv1 is INVx2_ASAP7_75t_R, not LVT" \
+	        "spare_c3r4_oa21 missing" "u_rev12_hi drives" "u_rev12_lo gives bit 12"; do \
+	    grep -q "^FAIL spares:.*$$fault" $(PNR_DIR)/floorplan_faults.log \
+	        || { echo "floorplan check missed the spare fault: $$fault"; exit 1; }; \
 	done
 	@echo "floorplan check rejected the faulty layout"

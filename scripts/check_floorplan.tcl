@@ -4,7 +4,8 @@
 
 # Reads CHECK_DEF with the flow's settings, and sources CHECK_EDIT first
 # where it is given. Prints one PASS or FAIL line a check and ends with an
-# error if any fails.
+# error if any fails. The spare cells are compared with CHECK_SPARES_DEF,
+# by default the spare stage's output in PNR_DIR.
 
 source [file join [file dirname [info script]] .. flow settings.tcl]
 
@@ -359,6 +360,310 @@ foreach inst $cells {
     }
 }
 verdict scan-flops [expr {$plain == 0}] "$plain registers without scan"
+
+# --------------------------------------------------------------------------
+# Spare cells and metal ID
+# --------------------------------------------------------------------------
+
+# DEF orientations as the database names them
+set def_orient {N R0 S R180 W R90 E R270 FN MY FS MX FW MXR90 FE MYR90}
+
+# Master, place (dbu of this layout) and orientation of each spare and
+# metal ID cell that the spare stage fixed
+proc spare_stage_cells {path} {
+    set cells {}
+    set units {}
+    set handle [open $path]
+    set inside 0
+    while {[gets $handle line] >= 0} {
+        if {!$inside} {
+            regexp {^\s*UNITS DISTANCE MICRONS (\d+)} $line -> units
+            set inside [regexp {^\s*COMPONENTS \d+ ;} $line]
+            continue
+        }
+        if {[regexp {^\s*END COMPONENTS} $line]} {
+            break
+        }
+        if {[regexp {^\s*- (\S+) (\S+) \+ FIXED \( (-?\d+) (-?\d+) \) (\S+)} $line -> name master x y orient]
+                && ([string match ${::spare_prefix}* $name] || [string match $::metal_id_pattern $name])} {
+            if {$units eq ""} {
+                error "$path gives no units ahead of its components"
+            }
+            dict set cells $name [list $master [expr {round($x * $::dbu / double($units))}] \
+                                      [expr {round($y * $::dbu / double($units))}] [dict get $::def_orient $orient]]
+        }
+    }
+    close $handle
+    return $cells
+}
+
+proc net_name {net} {
+    return [expr {$net eq "NULL" ? "no net" : [$net getName]}]
+}
+
+# An output is open on no net, or on a net with nothing else on it
+proc is_open {iterm} {
+    set net [$iterm getNet]
+    return [expr {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)}]
+}
+
+# First driver of a net that is no buffer or inverter, behind any number
+# of them: {port NAME}, {pin ITERM} or {none NET}
+proc source_of {net} {
+    for {set hops 0} {$hops < 64 && $net ne "NULL"} {incr hops} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [list port [$bterm getName]]
+            }
+        }
+        set driver {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            return [list none [$net getName]]
+        }
+        set inst [$driver getInst]
+        if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+            return [list pin $driver]
+        }
+        set net NULL
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} {
+                set net [$iterm getNet]
+            }
+        }
+    }
+    return [list none [net_name $net]]
+}
+
+proc source_text {kind what} {
+    if {$kind eq "port"} {
+        return "port $what"
+    } elseif {$kind eq "pin"} {
+        return "[[$what getInst] getName] [[$what getMTerm] getName] ([[[$what getInst] getMaster] getName])"
+    }
+    return "nothing, on $what"
+}
+
+set spare_faults {}
+set spare_count 0
+set spares_def [expr {[info exists ::env(CHECK_SPARES_DEF)] && $::env(CHECK_SPARES_DEF) ne "" ?
+                      $::env(CHECK_SPARES_DEF) : [file join $::env(PNR_DIR) 3_spares.def]}]
+if {[catch {spare_stage_cells $spares_def} stage_cells]} {
+    lappend spare_faults "spare stage output unreadable: $stage_cells"
+    set stage_cells {}
+} elseif {[dict size $stage_cells] == 0} {
+    lappend spare_faults "$spares_def holds no spare or metal ID cell"
+}
+
+# Against the spare stage: same master, place, orientation, fixed
+proc spare_place_faults {inst} {
+    set name [$inst getName]
+    if {[dict size $::stage_cells] == 0} {
+        return {}
+    }
+    if {![dict exists $::stage_cells $name]} {
+        return [list "$name is not fixed in the spare stage's output"]
+    }
+    lassign [dict get $::stage_cells $name] master x y orient
+    set found {}
+    set now [[$inst getMaster] getName]
+    if {$now ne $master} {
+        lappend found "$name is $now, the spare stage placed $master"
+    }
+    lassign [$inst getLocation] now_x now_y
+    if {$now_x != $x || $now_y != $y} {
+        lappend found [format "%s moved from (%.3f, %.3f) to (%.3f, %.3f) um" $name \
+                           [um $x] [um $y] [um $now_x] [um $now_y]]
+    }
+    if {[$inst getOrient] ne $orient} {
+        lappend found "$name turned from $orient to [$inst getOrient]"
+    }
+    if {[$inst getPlacementStatus] ni {FIXED FIRM}} {
+        lappend found "$name is [$inst getPlacementStatus], not fixed"
+    }
+    return $found
+}
+
+# Groups: counts, places, tie-low nets and pins
+set expected_spares {}
+for {set column 0} {$column <= $spare_west_columns} {incr column} {
+    for {set row 0} {$row < $spare_rows} {incr row} {
+        set group c${column}r${row}
+        set members {}
+        foreach {kind master} $spare_cells {
+            set name ${spare_prefix}${group}_$kind
+            dict set expected_spares $name 1
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} {
+                lappend spare_faults "$name missing"
+                continue
+            }
+            incr spare_count
+            lappend members $inst
+            lappend spare_faults {*}[spare_place_faults $inst]
+            if {![string match *_ASAP7_75t_L [[$inst getMaster] getName]]} {
+                lappend spare_faults "$name is [[$inst getMaster] getName], not LVT"
+            }
+        }
+
+        set low [$block findNet ${spare_prefix}${group}_low]
+        if {$low eq "NULL"} {
+            lappend spare_faults "group $group has no tie-low net"
+        } else {
+            set drivers {}
+            foreach iterm [$low getITerms] {
+                set owner [[$iterm getInst] getName]
+                set pin [[$iterm getMTerm] getName]
+                if {![string match ${spare_prefix}${group}_* $owner]} {
+                    lappend spare_faults "[$low getName] also reaches $owner $pin"
+                } elseif {[$iterm isOutputSignal]} {
+                    lappend drivers "$owner $pin"
+                }
+            }
+            if {[llength [$low getBTerms]] > 0} {
+                lappend spare_faults "[$low getName] reaches a port"
+            }
+            if {$drivers ne [list "${spare_prefix}${group}_tielo L"]} {
+                lappend spare_faults "[$low getName] driven by [expr {[llength $drivers] ? [join $drivers {, }] : "nothing"}]"
+            }
+        }
+
+        foreach inst $members {
+            set name [$inst getName]
+            set master [$inst getMaster]
+            set flop [$master isSequential]
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getSigType] in {POWER GROUND}} {
+                    continue
+                }
+                set pin [[$iterm getMTerm] getName]
+                set net [$iterm getNet]
+                if {$flop && $pin eq "CLK"} {
+                    lassign [source_of $net] kind what
+                    if {$kind eq "pin" && [string match ICG* [[[$what getInst] getMaster] getName]]} {
+                        lappend spare_faults "$name CLK behind clock gate [[$what getInst] getName]"
+                    } elseif {$kind ne "port" || $what ne $clock_pin} {
+                        lappend spare_faults "$name CLK driven by [source_text $kind $what], not $clock_pin"
+                    }
+                } elseif {$flop && $pin eq "SE"} {
+                    if {![dict exists $enable_nets $net] || [dict get $enable_nets $net] != 0} {
+                        lappend spare_faults "$name SE on [net_name $net], not scan_en"
+                    }
+                } elseif {$flop && $pin eq "SI"} {
+                    lassign [source_of $net] kind what
+                    if {!($kind eq "port" && [regexp {^scan_in\[\d+\]$} $what])
+                            && !($kind eq "pin" && [[$what getMTerm] getName] eq "QN"
+                                 && [[[$what getInst] getMaster] findMTerm SI] ne "NULL")} {
+                        lappend spare_faults "$name SI driven by [source_text $kind $what], no scan flop or scan_in"
+                    }
+                } elseif {$flop && $pin eq "QN"} {
+                    set ends 0
+                    set others {}
+                    if {$net ne "NULL"} {
+                        lassign [reached_iterms $net] loads nets
+                        foreach load $loads {
+                            if {[[$load getMTerm] getName] eq "SI"} {
+                                incr ends
+                            } else {
+                                lappend others "[[$load getInst] getName] [[$load getMTerm] getName]"
+                            }
+                        }
+                        foreach reached [dict keys $nets] {
+                            foreach bterm [$reached getBTerms] {
+                                if {[regexp {^scan_out\[\d+\]$} [$bterm getName]]} {
+                                    incr ends
+                                } else {
+                                    lappend others "port [$bterm getName]"
+                                }
+                            }
+                        }
+                    }
+                    if {[llength $others] > 0} {
+                        lappend spare_faults "$name QN drives [join [lrange $others 0 2] {, }]"
+                    } elseif {$ends != 1} {
+                        lappend spare_faults "$name QN reaches $ends scan inputs and scan outputs"
+                    }
+                } elseif {[$iterm isOutputSignal] && [string match TIELO* [$master getName]]} {
+                    if {$net ne $low} {
+                        lappend spare_faults "$name $pin on [net_name $net], not its group's tie-low"
+                    }
+                } elseif {[$iterm isOutputSignal]} {
+                    if {![is_open $iterm]} {
+                        lappend spare_faults "$name $pin drives [$net getName]"
+                    }
+                } elseif {$net eq "NULL" || $net ne $low} {
+                    lappend spare_faults "$name $pin on [net_name $net], not its group's tie-low"
+                }
+            }
+        }
+    }
+}
+foreach inst $cells {
+    set name [$inst getName]
+    if {[string match ${spare_prefix}* $name] && ![dict exists $expected_spares $name]} {
+        lappend spare_faults "$name is no spare of the plan"
+    }
+}
+
+# Metal ID cells. The cell that gives each bit its value, as CFG_REVISION
+# of the RTL package sets it, drives the bit and the other is left open.
+set id_prefix [string trimright $metal_id_pattern *]
+set revision {}
+set package [file join [file dirname [info script]] .. rtl viq_pkg.sv]
+if {[catch {open $package} handle]} {
+    lappend spare_faults "no revision: $handle"
+} else {
+    if {![regexp {CFG_REVISION\s*=\s*8'h([0-9a-fA-F]{1,2})\s*;} [read $handle] -> revision]} {
+        lappend spare_faults "no CFG_REVISION in $package"
+    }
+    close $handle
+}
+set id_rows {}
+set id_count 0
+for {set bit 8} {$bit < 16} {incr bit} {
+    foreach level {hi lo} {
+        set name ${id_prefix}${bit}_$level
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            lappend spare_faults "$name missing"
+            continue
+        }
+        incr id_count
+        lappend spare_faults {*}[spare_place_faults $inst]
+        dict set id_rows [lindex [$inst getLocation] 1] 1
+        if {$revision eq ""} {
+            continue
+        }
+        set output {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set output $iterm
+            }
+        }
+        set value [expr {([scan $revision %x] >> ($bit - 8)) & 1}]
+        set drives [expr {$level eq ($value ? "hi" : "lo")}]
+        if {$output eq ""} {
+            lappend spare_faults "$name has no output"
+        } elseif {$drives && [is_open $output]} {
+            lappend spare_faults "$name gives bit $bit its value $value but drives nothing"
+        } elseif {!$drives && ![is_open $output]} {
+            lappend spare_faults "$name drives [[$output getNet] getName], bit $bit is $value"
+        }
+    }
+}
+if {[dict size $id_rows] > 1} {
+    lappend spare_faults "metal ID cells in [dict size $id_rows] rows"
+}
+
+verdict spares [expr {[llength $spare_faults] == 0}] \
+    [expr {[llength $spare_faults] ? "[llength $spare_faults] fault(s): [join [lrange $spare_faults 0 19] {; }]" : \
+        "$spare_count spares in [expr {($spare_west_columns + 1) * $spare_rows}] groups and $id_count metal ID cells\
+         as the spare stage fixed them, tied low by group, flops on the clock and in the chains,\
+         metal ID row giving revision 0x$revision"}]
 
 # --------------------------------------------------------------------------
 # Straps under the bumps

@@ -38,6 +38,8 @@ class Master:
     def __init__(self, name):
         self.name = name
         self.area = None
+        self.width = None
+        self.height = None
         self.block = False
         self.pins = {}
 
@@ -83,7 +85,8 @@ def read_lefs(paths):
                 elif key == "CLASS" and pin is None and len(words) > 1:
                     master.block = words[1] == "BLOCK"
                 elif key == "SIZE" and pin is None:
-                    master.area = float(words[1]) * float(words[3])
+                    master.width, master.height = float(words[1]), float(words[3])
+                    master.area = master.width * master.height
                 elif key == "PIN":
                     pin = words[1]
                     master.pins[pin] = None
