@@ -89,7 +89,7 @@ ci-signoff: $(SIGNOFF_VIEWS)
 	signoff run $(SIGNOFF) --only lock,design -j $(THREADS) --out build/signoff/ci_viq
 
 ci: ci-signoff-1ghz ci-signoff equiv-rtl test-equiv-rtl equiv-metal-id test-equiv-metal-id place equiv early \
-    check-floorplan check-sources test-check-sources \
+    check-floorplan test-check-floorplan check-sources test-check-sources test-spare-reach \
     test-hold-buffers test-full-bank test-unit-bank test-unit-cq test-stall test-override-mutants
 
 # --------------------------------------------------------------------------

@@ -50,7 +50,8 @@ HANDOFF_LEF   = $(HANDOFF_DIR)/lef/viq.lef
 HANDOFF_LIBS  = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lib/viq_$(corner).lib)
 HANDOFF_SPEFS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/spef/viq.$(corner).spef)
 HANDOFF_SDCS  = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/sdc/viq_$(mode).sdc)
-HANDOFF_VIEWS = $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_SDCS)
+HANDOFF_SPARE = $(HANDOFF_DIR)/spares/viq_spares.csv
+HANDOFF_VIEWS = $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_SDCS) $(HANDOFF_SPARE)
 HANDOFF_FILES = $(HANDOFF_DIR)/gds/viq.gds $(HANDOFF_VIEWS) $(HANDOFF_SPEFS) \
                 $(HANDOFF_DIR)/netlist/viq.v $(HANDOFF_DIR)/netlist/viq_physical.v
 
@@ -84,6 +85,10 @@ $(HANDOFF_DIR)/netlist/viq.v: $(HANDOFF_DB) scripts/handoff_netlist.tcl
 $(HANDOFF_DIR)/spef/viq.%.spef: $(HANDOFF_LAYOUT)/reports/timing_%.rpt
 	@mkdir -p $(@D)
 	cp $(HANDOFF_LAYOUT)/reports/viq.$*.spef $@
+
+# Spare and metal ID cells, for metal-only changes to the layout
+$(HANDOFF_SPARE): $(HANDOFF_DEF) scripts/spare_table.py scripts/spare_reach.py scripts/hold_buffers.py
+	PLATFORM_DIR=$(PLATFORM_DIR) $(HANDOFF_PYTHON) scripts/spare_table.py $< --out $@
 
 # --------------------------------------------------------------------------
 # LEF abstract and Liberty models

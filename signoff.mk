@@ -226,7 +226,7 @@ test-ir-maps:
 
 SIGNOFF_CHECKS = check-floorplan check-sources scan-shift xprop clock-report vt-share \
                  utilization ir-maps ir-layers ir-maps-1ghz ir-layers-1ghz handoff handoff-checks compare-lef hold-buffers \
-                 test-signoff-scripts
+                 spare-reach test-signoff-scripts
 
 # Both grades are signed off on the one layout, each into its own folder,
 # and every check runs even after a failure, so that one run lists them all.
@@ -263,7 +263,8 @@ signoff: python-modules final $(PNR_DIR)/lib/.done handoff-views
 	echo "SIGN-OFF SCRIPTS PASS"
 
 test-signoff-scripts: test-scan-shift test-xprop test-clock-report test-vt-share test-utilization test-ir-maps \
-                      test-check-floorplan test-check-sources test-handoff-checks test-handoff-grades test-compare-lef
+                      test-check-floorplan test-check-sources test-handoff-checks test-handoff-grades test-compare-lef \
+                      test-spare-reach
 
 .PHONY: signoff power-placed python-modules scan-shift test-scan-shift xprop test-xprop clock-report test-clock-report \
         vt-share test-vt-share utilization test-utilization ir-maps ir-layers ir-maps-1ghz ir-layers-1ghz \

@@ -73,6 +73,11 @@ built     = "build/handoff/lib/viq_*.lib"
 committed = "views/viq_*.sdc"
 built     = "build/handoff/sdc/viq_*.sdc"
 
+# Spare and metal ID cells of the final layout, by place and use
+[[rebuilt]]
+committed = "views/viq_spares.csv"
+built     = "build/handoff/spares/viq_spares.csv"
+
 # --------------------------------------------------------------------------
 # Goals of the 900 MHz grade
 # --------------------------------------------------------------------------
