@@ -24,7 +24,7 @@ import re
 import sys
 
 UNITS = ["u_dispatch", "u_scalar_table", "u_cancel", "u_bank0", "u_bank1", "u_bank2",
-         "u_bank3", "u_commit_queue", "top level", "clock tree", "macros"]
+         "u_bank3", "u_commit_queue", "top level", "spares", "clock tree", "macros"]
 
 # Registers of the fine gates, by the names of release 1.0 (planned) and
 # 1.1 (built). Each pattern gives the unit and the register index, and the
@@ -53,7 +53,10 @@ ROLES = ["leaf buffers", "buffers above leaf gates", "leaf gates", "trunk, taps,
          "macro clock buffers", "bank clock gates"]
 
 GROUPS = ["flop clock pins", "flop data pins", "register outputs", "clock tree", "enable logic",
-          "leaf gate enables", "data wiring", "other logic", "leakage", "macros"]
+          "leaf gate enables", "data wiring", "other logic", "spare cells", "leakage", "macros"]
+
+# Spare cells, whose power is listed apart from the logic's
+SPARE = re.compile(r"^spare_")
 
 BANK_GATE = re.compile(r"^u_bank\d+\.u_clock_gate\.")
 HOLD_BUFFER = re.compile(r"^(eco_)?hold_?\d+$")
@@ -528,7 +531,10 @@ def main():
     macro_mw = read_macro_mw(args.limits)
     rates = read_activity(args.activity)
 
-    missing = [name for name in power if name not in netlist.cell and power[name][4] > 0]
+    # A cell with every output open and no input, such as a spare tie-high
+    # cell, has no row in the pin table and draws leakage alone
+    missing = [name for name in power if name not in netlist.cell
+               and (power[name][1] + power[name][2] > 0 or (power[name][4] > 0 and not SPARE.match(name)))]
     if missing:
         sys.exit(f"{len(missing)} instances of the power table are not in the pin table, such as {missing[0]}")
 
@@ -562,6 +568,8 @@ def main():
     for name, (cell, internal, switching, leakage, total) in power.items():
         if is_macro(cell):
             by_unit["macros"] += total
+        elif SPARE.match(name):
+            by_unit["spares"] += total
         elif name in clock:
             by_unit["clock tree"] += total
         elif is_register(cell):
@@ -590,6 +598,9 @@ def main():
             continue
         if is_macro(cell):
             group["macros"] += internal + switching
+        elif SPARE.match(name):
+            group["spare cells"] += internal + switching
+            counts["spare cells"] += 1
         elif name in clock:
             group["clock tree"] += internal + switching
             counts["clock tree"] += 1
