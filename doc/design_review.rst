@@ -650,3 +650,81 @@ same way. They are listed below with the runs that cover them.
        ``--release`` on both from a clean build.
      - ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone, and
        the README's release section.
+
+8. Release 1.5 rows
+===================
+
+Release 1.5 adds 40 spare groups and a metal ID row to release 1.4's
+function, outline, pins, bumps and grid, so that later changes can be
+made in metal alone. Rows R47 to R51 come from the review of its plan.
+They are listed below with the runs that cover them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 31 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R47
+     - With groups kept off the pin-register bands, no group can sit
+       between the payload macros' halo (x 87.4 to 101.5 um) and the east
+       edge, where the banks' issue registers are. A cell at (117.3, 24)
+       is then 41.8 um from the nearest group, and thousands of cells in
+       the east strip fail the 30 um reach.
+     - high
+     - Five columns: four west of the payload halo and one down the
+       middle of the east strip (x 105.9 to 113.1 um as placed). A group
+       moves only off a macro, a halo or a tap, to the nearest free place
+       in a row.
+     - The reach script on the final layout by kind, with its worst cell
+       (``make spare-reach``, in ``make signoff``), and its failing case
+       (``make test-spare-reach``). The layout picture with the groups
+       (``runs/layout_1_5.png``).
+   * - R48
+     - The locked testbench builds from the locked ``tb/files.f``. Once
+       the RTL instantiates the kit's tie cells, every locked run stops
+       at compile with a missing module, and adding files to the
+       project's copy fails the lock check.
+     - high
+     - The locked file list names ``rtl/viq_metal_id.sv`` and the two
+       tie-cell models, and the design description and the extra runs of
+       both sign-off configurations list them too.
+     - ``signoff lock`` (PASS), and the locked testbench's full set of
+       runs on the new RTL before layout (run ``ver_1ghz``, 15 of 15
+       bench items), in CI and in both sign-off runs.
+   * - R49
+     - The floorplan check runs on the detail-placed layout, after scan
+       stitching has connected every spare flop's scan pins and clock,
+       and every spare gate input is on its tie-low net, so a check that
+       fails on any connected spare fails on every landing.
+     - medium
+     - The allowed connections are named: gate inputs and flop D pins on
+       their own group's tie-low, flop clock pins on the clock tree, and
+       the flops' scan input, scan enable and output on their chain. Any
+       other connection fails.
+     - The spares part of the floorplan check in CI (``make
+       check-floorplan``), and its faulty layout with a spare on a
+       functional net, a moved, a resized and a removed spare (``make
+       test-check-floorplan``).
+   * - R50
+     - The listed mix holds 15 cells, not 16, so a count of 640 spares is
+       wrong, and a check or table built from it would fail or mislead.
+     - low
+     - 15 cells a group and 600 in all, 7.236 um wide and 1.95 um2 a
+       group.
+     - The spare table of the hand-off (``views/viq_spares.csv``, held by
+       a ``[[rebuilt]]`` check in both configurations) and the floorplan
+       check's count.
+   * - R51
+     - The spare flops' clock power was taken from the mean register,
+       but the spares are on ungated leaves, where a register's clock pin
+       draws about 1.09 uW at 900 MHz, so 0.04 mW is two to three times
+       low.
+     - low
+     - About 0.13 mW at 900 MHz and 0.15 mW at 1.0 GHz with the leaf
+       wiring, within the headroom of both power goals.
+     - The power split by group at both grades against release 1.4's
+       (``runs/release_1_5.rst``).

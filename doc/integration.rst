@@ -405,6 +405,9 @@ File                        Contents                                  Committed
 ``spef/viq.*.spef``         Parasitics, slow, typical and fast        no
 ``sdc/viq_*.sdc``           Stand-alone constraints, func at 900 MHz  ``views/``
                             and 1.0 GHz, and shift
+``spares/viq_spares.csv``   Spare and metal ID cells: instance,       ``views/``
+                            cell, group, place, orientation, and the
+                            cell each ID bit is on
 ``netlist/viq.v``           Netlist without taps, fill and decap      no
 ``netlist/viq_physical.v``  Netlist with every cell                   no
 ``ir/*_before.*``           Drop maps and tables of the first grid    no
@@ -710,3 +713,65 @@ The chip must be timed again with the new models at its grade, with the
 period of that grade on ``clk`` and the same port budgets. The part's
 grade is a matter of the chip's clock alone: the block has no pin or
 register that tells the grades apart.
+
+16. Changes from release 1.4
+============================
+
+Release 1.5 has new base layers: the same function, pins, pin order,
+bumps and outline as release 1.4, with 40 spare groups and a row of
+metal ID tie cells placed and routed with the block (Pearlwort-VIQ
+specification, section 15). What the chip sees of the change is listed
+below.
+
+=====================  ==================================================
+Item                   Change from release 1.4 (commit ce76a8a)
+=====================  ==================================================
+Function               None. ID still reads ``64'h5649_5131_0000_0118``,
+                       now with its revision field drawn from tie cells.
+Outline, pins, bumps   Unchanged. ``views/viq.lef`` equals release 1.4's
+                       abstract apart from its layout stamp (``make
+                       compare-lef``).
+Timing models          New, ``views/viq_*.lib``, built from the new
+                       layout for both grades.
+Constraints            Unchanged apart from their stamp.
+GDS and netlist        New, with 600 spare cells and 16 metal ID cells.
+Spare table            New, ``views/viq_spares.csv``: every spare and
+                       metal ID cell with its group, place, orientation
+                       and, for the ID cells, the bit each one drives.
+=====================  ==================================================
+
+The figures of power, drop and clock of the new layout are given in
+``runs/release_1_5.rst``, and the chip must be timed again with the new
+models at its grade.
+
+16.1 Metal-only changes
+-----------------------
+
+A later fix or revision of the block is made on release 1.5's final
+routed database and changes only the metal and via layers. Each spare
+group (``spare_cCrR_*``) holds two scan flops, two inverters, two NAND2,
+two NOR2, an AOI22, an OAI22, an OA21, an XOR2, a BUFx4 and a pair of tie
+cells, and every logic cell lies within 30 um of a spare of each kind
+(``make spare-reach``). A change is made as follows.
+
+1. Pick the spares from ``views/viq_spares.csv``, nearest the logic that
+   changes. A spare gate's inputs leave its group's tie-low net
+   (``spare_cCrR_low``) and join the nets of the fix, and its output
+   drives the new net. A spare flop is already clocked by an ungated leaf
+   and stitched into a scan chain, and only its D pin and output change.
+2. For a new revision, move each changed ID bit's net from one cell of
+   its pair to the other (``u_dispatch.u_metal_id.u_rev<bit>_hi`` or
+   ``_lo``). The pair of bit 9 serves as an example below.
+3. Route the changed nets incrementally, as the scripted stage
+   ``flow/metal_trial.tcl`` does, with no cell added, moved, resized or
+   removed and the fill left as it is.
+4. Check the result with sign-off's frozen check, keeping
+   ``base_layers``, ``pins`` and ``outline`` against release 1.5's final
+   layout, with goals of no cell added, moved, resized or removed, and
+   with its routing and physical checks (``signoff/viq_trial.toml``).
+   Time it at both grades, and run the testbench on its netlist.
+
+The trial of this procedure, made before release and not released,
+moves ID bit 9 to its tie-high cell and puts two spare inverters in
+series into the D net of a register near their group
+(``runs/metal_trial.rst``, ``make metal-trial``).

@@ -299,7 +299,9 @@ From release 1.3 the issue enable of bank b is CTRL[b] OR (NOT
 has been held for two cycles in a row (section 13). Both terms are
 existing registers of ``viq_dispatch``, and no register is added. ID
 carries the revision 1 in bits 15:8 from the same release. In releases
-1.0 to 1.2 the enable is CTRL[b] alone and the revision is zero.
+1.0 to 1.2 the enable is CTRL[b] alone and the revision is zero. From
+release 1.5 the revision field is read from metal ID tie cells rather
+than a constant of the logic, with the same value (section 15.2).
 
 6. Clocks, reset and modes
 ==========================
@@ -1028,3 +1030,72 @@ give the slack beyond their target to area and power
 random inputs). Without them the 1.0 GHz layout met timing with 61 ps to
 spare at sign-off and drew 43.79 mW against the 43.31 mW goal
 (``runs/baseline_1_4.rst``).
+
+15. Release 1.5: spare cells and metal ID
+=========================================
+
+Release 1.5 is release 1.4's function, cycle for cycle, on release 1.4's
+outline, pins, pin order, bumps and grid. It adds spare cells spread over
+the core and draws the ID revision field from metal-programmable tie
+cells, so that a later fix or revision can be made in the metal and via
+layers alone, on the base layers of this release.
+
+15.1 Spare groups
+-----------------
+
+Forty groups stand in five columns of eight rows, about 22 um apart in y.
+Four columns are spread evenly west of the payload macros' halo and the
+fifth runs down the middle of the east strip between that halo and the
+core's east edge, where the banks' issue registers are. A group whose grid
+point falls on a macro, a halo or a tap moves to the nearest free place in
+a row. Each group is one row of the 15 LVT cells below, 7.236 um wide and
+1.95 um2, with its tie-low cell in the middle. The 600 spares take 78 um2,
+0.39% of the core.
+
+=====================  =====  ==========================================
+Cell                   Count  Instance names in group ``cCrR``
+=====================  =====  ==========================================
+SDFHx1 (scan flop)     2      ``spare_cCrR_sdfh0``, ``_sdfh1``
+INVx2                  2      ``spare_cCrR_inv0``, ``_inv1``
+NAND2x1                2      ``spare_cCrR_nand0``, ``_nand1``
+NOR2x1                 2      ``spare_cCrR_nor0``, ``_nor1``
+AOI22x1                1      ``spare_cCrR_aoi22``
+OAI22x1                1      ``spare_cCrR_oai22``
+OA21x2                 1      ``spare_cCrR_oa21``
+XOR2x1                 1      ``spare_cCrR_xor``
+BUFx4                  1      ``spare_cCrR_buf``
+TIELOx1                1      ``spare_cCrR_tielo``
+TIEHIx1                1      ``spare_cCrR_tiehi``
+=====================  =====  ==========================================
+
+Every gate input and both flop D pins are tied to the group's tie-low
+net ``spare_cCrR_low``, and every output is left open, so a spare gate
+holds a constant and draws leakage only. The spare flops' clock pins are
+on an ungated leaf of the core clock tree near their group, and the flops
+are stitched into the scan chains, so a fix that takes a flop gets a
+clocked, scanned register with no change to the tree or the chains. The
+groups and the metal ID cells are placed as fixed instances after the
+macros and before global placement, and every repair leaves them as they
+are. Every logic cell of the final layout must lie within 30 um
+(Manhattan) of a spare of each kind.
+
+15.2 Metal ID
+-------------
+
+Each of ID bits 15:8 has a pair of kit tie cells side by side in the unit
+``viq_metal_id`` of ``viq_dispatch``: ``u_rev<bit>_hi`` (TIEHIx1) and
+``u_rev<bit>_lo`` (TIELOx1). The bit's net is on the cell that gives its
+value, and the other cell's output is open. Release 1.5 has revision 1,
+bit 8 on its tie-high cell and bits 9 to 15 on their tie-low cells. The
+eight pairs stand in one row beside the CTRL register, on the west edge
+by the dispatch pins. A later revision moves a bit's net to the other cell
+of its pair in metal.
+
+15.3 Budgets
+------------
+
+The spares and the repair that they cause must fit within 57% routed on
+the kept core, and every goal of release 1.4 holds at both grades. The
+plan allowed about 0.13 mW at 900 MHz and 0.15 mW at 1.0 GHz for the
+spare flops' clock pins and leaf wiring, where a free-running register's
+clock pin draws about 1.09 uW at 900 MHz.
