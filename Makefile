@@ -53,6 +53,7 @@ HASH_TEXT_synth += period $(CORE_PERIOD_PS)
 -include model/model.mk
 -include signoff.mk
 -include handoff.mk
+-include flow/trial.mk
 include tests/override.mk
 
 # Products of the layout flow, unless flow/flow.mk names others
