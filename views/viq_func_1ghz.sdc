@@ -3,7 +3,7 @@
 # ==========================================================================
 
 # Hand-off copy of viq_func.sdc at a core clock period of 1000 ps
-# for the routed layout (commit 46b70bc15eef),
+# for the routed layout (commit cd46c3bbb58e),
 # written by scripts/handoff_sdc.tcl. The reference register of the port
 # budgets, the propagated clock and the mode are resolved, so the file
 # needs no helper.
