@@ -5,6 +5,7 @@
 """Usage: layout_picture.py --def DEF --out PNG [--lef LEF ...] [--mark REGEX --mark-label TEXT]"""
 
 import argparse
+import math
 import os
 import re
 import sys
@@ -548,7 +549,10 @@ def draw(design, units, physical, cell_masters, path, mark=None, mark_label=""):
     side_margin = 42
     top_margin = 10
     label_margin = 40
-    legend_pixels = 120
+    names = [name for name, *_ in design.components]
+    legend_entries = (len(UNITS) + 1 + any(SPARE_GROUP.match(name) for name in names)
+                      + any(METAL_ID.match(name) for name in names) + bool(mark))
+    legend_pixels = 30 * math.ceil(legend_entries / 3)
     die_pixels = 600 - 2 * side_margin
     die_rows = int(round(die_pixels * die_height / die_width))
     width_pixels = die_pixels + 2 * side_margin
