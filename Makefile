@@ -46,6 +46,10 @@ FORCE:
 # Stages and checks
 # --------------------------------------------------------------------------
 
+# Sign-off reads the register files' views without power tables, which
+# the flow makes at run time. Set before the includes, whose rules name it.
+SIGNOFF_VIEWS = $(PNR_DIR)/lib/.done
+
 include $(wildcard tools/*.mk)
 HASH_TEXT_synth += period $(CORE_PERIOD_PS)
 -include flow/flow.mk
@@ -65,10 +69,6 @@ floorplan place check-floorplan:
 	@echo "$@: flow/flow.mk is not in this checkout" >&2
 	@exit 1
 endif
-
-# Sign-off reads the register files' views without power tables, which
-# the flow makes at run time.
-SIGNOFF_VIEWS = $(PNR_DIR)/lib/.done
 
 # The layout is built at 1.0 GHz, so its early check takes that grade.
 early: $(PLACED_DEF) $(SIGNOFF_VIEWS)
