@@ -727,4 +727,7 @@ They are listed below with the runs that cover them.
      - About 0.13 mW at 900 MHz and 0.15 mW at 1.0 GHz with the leaf
        wiring, within the headroom of both power goals.
      - The power split by group at both grades against release 1.4's
-       (``runs/release_1_5.rst``).
+       (``runs/release_1_5.rst``, section 5, run ``clean17``): the spare
+       cells draw 0.090 and 0.100 mW, and the clock tree 0.302 and
+       0.336 mW more than release 1.4's, above the estimate; the totals,
+       38.50 and 42.78 mW, keep within both goals.

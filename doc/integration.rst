@@ -740,9 +740,24 @@ Spare table            New, ``views/viq_spares.csv``: every spare and
                        and, for the ID cells, the bit each one drives.
 =====================  ==================================================
 
-The figures of power, drop and clock of the new layout are given in
-``runs/release_1_5.rst``, and the chip must be timed again with the new
-models at its grade.
+The chip must be timed again with the new models at its grade. The
+figures that the chip's budgets take change as below, from the sign-off
+runs of the clean build ``clean17`` (``runs/release_1_5.rst`` gives the
+rest).
+
+===============================  =================  =================
+Figure                           900 MHz            1.0 GHz
+===============================  =================  =================
+Power at the workload, TT        38.50 mW (37.96)   42.78 mW (42.18)
+Leakage                          0.147 mW (0.135)   0.147 mW (0.135)
+Static drop, VDD                 8.36 mV, 1.19%     9.29 mV, 1.33%
+Static drop, VSS                 8.10 mV, 1.16%     9.01 mV, 1.29%
+Clock insertion at SS            299.1 ps (299.5)   299.1 ps (299.5)
+Port registers from the mean     24.9 ps (18.4)     24.9 ps (18.4)
+===============================  =================  =================
+
+Release 1.4's figures are in parentheses. The port registers' clock
+spread grew by 6.5 ps and stays within 50 ps, the limit at 1.0 GHz.
 
 16.1 Metal-only changes
 -----------------------

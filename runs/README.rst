@@ -376,3 +376,84 @@ register files, in um2. A dash marks a figure that the run does not give.
      - 0
      - 9,984 (all cells)
      - ``signoff.rst``
+   * - ver_1ghz: release 1.5 RTL, lock, design, bench, coverage and mutants at 1.0 GHz
+     - RTL
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``release_1_5.rst``
+   * - Synthesis of release 1.5's RTL against release 1.4's, same script
+     - synthesis
+     - -135.7
+     - -5,519.5
+     - -
+     - -
+     - -
+     - 9,248.1 (synthesized)
+     - ``release_1_5.rst``
+   * - First spare build, tie nets unmarked: 736 tree buffers on the spare tie nets (failed)
+     - clock tree
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``release_1_5.rst``
+   * - Release 1.5 layout of 46b70bc, placement and tree judged against release 1.4
+     - routed
+     - +16.1 (flow)
+     - 0
+     - +9.3 (flow)
+     - 0
+     - 0
+     - 10,114 (all cells)
+     - ``release_1_5.rst``
+   * - rec15_1ghz: release 1.5 layout at 1.0 GHz, full sign-off with ``--record``
+     - sign-off
+     - +28.6
+     - 0
+     - +8.2
+     - -
+     - 0
+     - 10,114 (all cells)
+     - ``release_1_5.rst``, ``signoff.rst``
+   * - rec15_900: the same layout at 900 MHz, full sign-off with ``--record``
+     - sign-off
+     - +139.6
+     - 0
+     - +8.2
+     - -
+     - 0
+     - 10,114 (all cells)
+     - ``release_1_5.rst``, ``signoff.rst``
+   * - trial: metal-only trial on release 1.5's layout, layout groups and slack at both grades, not released
+     - sign-off, partial
+     - +28.6 (1.0 GHz), +139.6 (900)
+     - 0
+     - +8.2
+     - -
+     - 0
+     - 10,114 (all cells)
+     - ``metal_trial.rst``
+   * - trial on a new build folder: frozen check stopped, no register-file Liberty at SS (failed; fixed in b50c066)
+     - sign-off, partial
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - 10,114 (all cells)
+     - ``metal_trial.rst``
+   * - clean17: clean ``make signoff SIGNOFF_FLAGS=--release`` of ae06d55, release 1.5
+     - sign-off
+     - +28.6 (1.0 GHz), +139.6 (900)
+     - 0
+     - +8.2
+     - -
+     - 0
+     - 10,114 (all cells)
+     - ``signoff.rst``

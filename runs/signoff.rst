@@ -595,3 +595,84 @@ Release 1.4 is commit ce76a8a. The ``--release`` runs were made by
 ``make signoff`` itself on the clean build, in place of a separate
 ``signoff run --release`` on each configuration after it, so that the
 build was signed off once at each grade.
+
+18. Release 1.5, runs rec15_1ghz and rec15_900
+==============================================
+
+Release 1.5 keeps the two configurations of release 1.4 on one layout,
+now the final layout of commit 46b70bc with the spares and the metal ID
+row, and its views. Both configurations list the metal ID
+unit and the two tie-cell models among the design and bench files. Run
+``rec15_1ghz`` and then ``rec15_900``, both with ``--record``, passed
+29 checks each, with frozen, antenna, levels, faults and record not
+applicable, and wrote 18 figures of each level into ``signoff.csv`` in
+place of release 1.4's.
+
+=========================  ===============  ===============
+Figure                     ``rec15_900``    ``rec15_1ghz``
+=========================  ===============  ===============
+``power_mw``               38.5008          42.7811
+``period_ns``              1.111            1
+``setup_slack_ns``         0.139626         0.028626
+``hold_slack_ns``          0.008189         0.008189
+``cell_area_um2``          10114.3          10114.3
+``synth_cells``            57344            57344
+``bench_uops_per_kcycle``  1999             1999
+=========================  ===============  ===============
+
+``release_1_5.rst`` sets both grades beside release 1.4.
+
+19. Release 1.5, clean make signoff of ae06d55, run clean17
+===========================================================
+
+``make signoff SIGNOFF_FLAGS=--release`` was run from a fresh clone of
+commit ae06d55, with ``build/`` a link to an empty folder, on a machine
+whose build folders held nothing of the earlier runs. The synthesized
+netlist, the placed and final DEF, the final netlist and the LEF,
+Liberty, SDC and spare-table views came out byte for byte equal to the
+working build's, and the GDS equal but for its date records (BGNLIB and
+BGNSTR). Both sign-off runs passed with ``--release``, and every project
+script and the fault case of each passed.
+
+.. code-block:: text
+
+   SIGNOFF PASS viq: 30 passed; not applicable: frozen, antenna, levels, faults
+   sign-off run of viq took 1443 s
+   SIGNOFF PASS viq_1ghz: 30 passed; not applicable: frozen, antenna, levels, faults
+   sign-off run of viq_1ghz took 1320 s
+   FLOORPLAN CHECK PASS
+   SOURCES CHECK PASS
+   SCAN CHECK PASS
+   XPROP PASS
+   CLOCK REPORT PASS (slow)
+   CLOCK REPORT PASS (typical)
+   CLOCK REPORT PASS (fast)
+   VT SHARE PASS: SLVT 8.9% of 69478 cells, limit 25%
+   UTILIZATION PASS: routed 57.0%, target 54%, at most 57%
+   HANDOFF CHECKS PASS
+   LEF COMPARE PASS: build/handoff/lef/viq.lef equals release 1.4's abstract apart from the layout stamp
+   HOLD BUFFERS PASS: 3407 hold buffers, at most 3883
+   SPARE REACH PASS: every cell within 30.0 um of each of 11 spare kinds, worst 27.16 um (xor2)
+   SIGN-OFF SCRIPTS PASS
+   make signoff exit 0, wall 3561 s
+
+The utilization script prints the routed figure to one decimal; the
+sign-off placement check gives it as 56.985%. Both reports give
+``release`` true, with nothing left out or pending, and their lock,
+record and rebuilt checks passed, the spare table's among them. The
+hand-off manifest names both runs.
+
+.. code-block:: text
+
+   900mhz      build/signoff/viq
+               SIGNOFF PASS viq: 30 passed; not applicable: antenna, faults,
+               frozen, levels
+               power 38.5 mW, worst drop 8.36 mV (1.19%)
+   1ghz        build/signoff/viq_1ghz
+               SIGNOFF PASS viq_1ghz: 30 passed; not applicable: antenna,
+               faults, frozen, levels
+               power 42.78 mW, worst drop 9.29 mV (1.33%)
+
+Release 1.5 is commit ae06d55. Its figures equal those of runs
+``rec15_900`` and ``rec15_1ghz`` (section 18) in every field of
+``signoff.csv``.
