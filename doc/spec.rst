@@ -1098,4 +1098,7 @@ The spares and the repair that they cause must fit within 57% routed on
 the kept core, and every goal of release 1.4 holds at both grades. The
 plan allowed about 0.13 mW at 900 MHz and 0.15 mW at 1.0 GHz for the
 spare flops' clock pins and leaf wiring, where a free-running register's
-clock pin draws about 1.09 uW at 900 MHz.
+clock pin draws about 1.09 uW at 900 MHz. As built, the spare flops draw
+0.090 and 0.100 mW and the clock tree 0.30 and 0.34 mW more than release
+1.4's, and the block 38.50 and 42.78 mW in all, within both goals, at
+56.985% routed (run ``clean17``, ``runs/release_1_5.rst``, section 5).
