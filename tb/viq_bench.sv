@@ -35,6 +35,7 @@ package viq_bench_pkg;
     bit              wvd;
     bit [VTAG_W-1:0] vd;
     bit [VTAG_W-1:0] old_vd;
+    longint          sent;
   } outstanding_t;
 
   typedef struct {
@@ -955,6 +956,7 @@ package viq_bench_pkg;
       o.wvd    = !d.cfg && d.payload[OPC_WRITES_VD];
       o.vd     = d.payload[VD_LSB +: VTAG_W];
       o.old_vd = d.old_vd;
+      o.sent   = cycle;
       commit_order.push_back(o);
       if (o.wvd) begin
         vtag_state[o.vd] = VTAG_BUSY;
@@ -983,11 +985,18 @@ package viq_bench_pkg;
         return;
       end
       if (c.kill_valid) begin
+        outstanding_t kept[$];
+        // Lanes sent in the kill cycle are allocated after the tail steps back
+        while (commit_order.size() > 0 && commit_order[$].sent == cycle - 1) begin
+          if ((commit_order[$].mask & c.kill_mask) != 0) release_killed(commit_order.pop_back());
+          else kept.push_front(commit_order.pop_back());
+        end
         while (commit_order.size() > 0 && (commit_order[$].mask & c.kill_mask) != 0)
           release_killed(commit_order.pop_back());
         foreach (commit_order[i])
           if ((commit_order[i].mask & c.kill_mask) != 0)
             protocol_error($sformatf("kill leaves a younger micro-op than %0d", commit_order[i].id));
+        foreach (kept[i]) commit_order.push_back(kept[i]);
       end
       if (c.resolve_valid)
         foreach (commit_order[i]) commit_order[i].mask &= ~c.resolve_mask;
@@ -1188,6 +1197,7 @@ package viq_bench_pkg;
         drv.rst_n = 0;
         if (noise) link_noise(0);
         tick();
+        if (armed) expect_condition(dut_out.disp_ready !== 1'b1, "disp_ready high while the block is in reset");
       end
       rst_assert = 0;
       drv.rst_n = 1;
@@ -1439,6 +1449,11 @@ package viq_bench_pkg;
       reset_block(12, 1);
       idle(6);
 
+      // One-cycle reset of the idle block while disp_ready is high
+      expect_condition(dut_out.disp_ready === 1'b1, "idle block not ready");
+      reset_block(1, 1);
+      idle(6);
+
       // Traffic with bank 3 idle, then reset in mid-traffic
       k_bank_mask = 4'b0111;
       run_traffic(300);
@@ -1660,6 +1675,30 @@ package viq_bench_pkg;
       drv.cancel.kill_valid = 1;
       drv.cancel.kill_mask = 6'b000010;
       send(make_uop(3, -1, -1, -1, -1, 0, rnd64()), make_uop(1, -1, -1, -1, -1, 0, rnd64(), 6'b000010));
+      wait_idle();
+
+      // Kill of stored entries with surviving lanes at the allocation edge:
+      // the tail steps back and the surviving lanes take the freed indices
+      a = make_uop(0, -1, -1, -1, -1, 0, rnd64());
+      b = make_uop(1, -1, -1, -1, -1, 1, 64'h64, 6'b000100);
+      send(a, b);
+      idle(2);
+      wait_ready();
+      drv.cancel.kill_valid = 1;
+      drv.cancel.kill_mask = 6'b000100;
+      c = make_config(0, CFG_ADDR_ID, rnd64());
+      expect_word[c.uop_id] = 64'h5649_5131_0000_0100 + 64'(DEPTH);
+      send(make_uop(2, -1, -1, -1, -1, 0, rnd64()), c);
+      wait_idle();
+      a = make_uop(3, -1, -1, -1, -1, 0, rnd64(), 6'b001000);
+      b = make_uop(0, -1, -1, -1, -1, 0, rnd64(), 6'b001000);
+      send(a, b);
+      idle(2);
+      wait_ready();
+      drv.cancel.kill_valid = 1;
+      drv.cancel.kill_mask = 6'b001000;
+      c = make_uop(1, -1, -1, -1, -1, 0, rnd64());
+      send('0, c);
       wait_idle();
 
       // Resolve at the allocation edge, and kill with resolve of one bit

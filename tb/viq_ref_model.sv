@@ -300,8 +300,9 @@ package viq_ref_model_pkg;
       replay_tag = pin.cancel.replay_tag;
       next       = '0;
 
-      // Dispatch credit
-      ready_next = ready_preview();
+      // Dispatch credit. disp_ready falls at the edge that samples rst_n low,
+      // so no transfer is taken while the logic behind the port is in reset.
+      ready_next = ready_preview() && in.rst_n === 1'b1;
       next.disp_ready = ready_next;
 
       // Retire from the head, only entries with no open branch
