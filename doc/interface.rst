@@ -263,7 +263,8 @@ by a micro-op sent in cycle k + 1 at the earliest.
 
 Killed micro-ops form the youngest part of the commit queue. The tail
 steps back to the oldest removed entry, and the next allocation reuses
-that index. A removed entry never retires.
+that index. A lane outside K sent in cycle k is allocated at the end of
+k + 1 from the stepped-back index. A removed entry never retires.
 
 A resolve with mask R clears the bits of R in every stored mask (slots,
 bank entries, issue stages and the commit queue) and in the micro-ops
@@ -416,10 +417,10 @@ E1 clears all state: bank entries, slots, the commit queue (head and
 tail to 0), the busy table, CTRL to its reset value, the pin registers and
 all output registers. Valid inputs on every link up to the cycle that
 ends at E1 are therefore ignored. Writebacks, cancels and completions of
-the cycle after E1 are taken. ``disp_ready`` falls at the first edge of the internal
-reset, one edge after the first low sample of ``rst_n``, and stays low
-in the cycle after E1, so the first transfer can come in the cycle after
-edge E1 + 1. The scalar core is reset with the block and sends nothing
+the cycle after E1 are taken. ``disp_ready`` falls at the edge that
+samples ``rst_n`` low, one edge ahead of the internal reset, and stays
+low in the cycle after E1, so the first transfer can come in the cycle
+after edge E1 + 1. The scalar core is reset with the block and sends nothing
 while ``rst_n`` is low. Every clock gate, the bank gates and the fine
 gates of the slots, entries and commit-queue flags, is enabled during
 reset. The vector

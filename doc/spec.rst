@@ -323,10 +323,12 @@ timed at the slow corner and hold at both the slow and fast corners.
 
 ``rst_n`` is active low and synchronous, since the kit's scan flops have no
 asynchronous reset. It is registered at the pin, and that register resets
-every other synchronously. The block has one clock domain, so a reset always
-resets all of it. Valid inputs on every link are ignored up to the edge at
-which reset ends, and ``disp_ready`` stays low for one cycle more, so no
-transfer is accepted while the logic behind the port is in reset. The
+every other synchronously. The ``disp_ready`` register is also cleared by
+the pin itself, at the edge that samples it low. The block has one clock
+domain, so a reset always resets all of it. Valid inputs on every link are
+ignored up to the edge at which reset ends, and ``disp_ready`` is low from
+the first low sample to one cycle after that edge, so no transfer is
+accepted while the logic behind the port is in reset. The
 vector units must be reset with the block. Pearlwort-VIQ interface, section
 3.9, gives the edges.
 
@@ -1001,7 +1003,11 @@ otherwise the one at or after the head is. For every bit the queue forms,
 beside the pick, the tail, count, free count and head-window bits that it
 would leave as the oldest killed bit. The tail is the bit's first index
 plus the allocations, since the old sum of the head and the age equals
-the first index. The flush, kill and no-kill outcomes are formed side by
+the first index. Lanes allocated at a kill edge start at that first
+index, so the pick also selects the allocation position: the entry
+flags written, the head-window merge, the first index of a bit that a
+lane opens, the word macros' rows and the index that dispatch gives each
+bank. The flush, kill and no-kill outcomes are formed side by
 side, and the pick only selects. No register is added, moved or
 re-encoded, so every port keeps its behaviour cycle for cycle. At
 placement, before repair, the commit queue's worst path is 17 cells and

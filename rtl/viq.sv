@@ -224,6 +224,7 @@ module viq
   ) u_dispatch (
     .clk                  (clk),
     .rst                  (rst),
+    .rst_n                (rst_n),
     .disp_valid           ({disp_l1_valid, disp_l0_valid}),
     .disp_bank            ({disp_l1_bank, disp_l0_bank}),
     .disp_config          ({disp_l1_config, disp_l0_config}),

@@ -144,6 +144,10 @@ module viq_commit_queue
   logic [COUNT_W-1:0]                    kill_free;
   logic [CQ_IDX_W-1:0]                   kill_tail;
   logic [3:0]                            kill_window_valid;
+  logic [CQ_IDX_W-1:0]                   kill_first;
+  logic [CQ_IDX_W-1:0]                   kill_age;
+  logic [CQ_IDX_W-1:0]                   alloc_base;
+  logic [COUNT_W-1:0]                    alloc_pos;
 
   logic                                  head_open;
   logic                                  second_open;
@@ -276,11 +280,15 @@ module viq_commit_queue
     kill_free         = '0;
     kill_tail         = '0;
     kill_window_valid = '0;
+    kill_first        = '0;
+    kill_age          = '0;
     for (int b = 0; b < MASK_W; b++) begin
       kill_count        = kill_count | ({COUNT_W{oldest_killed[b]}} & age_count[b]);
       kill_free         = kill_free | ({COUNT_W{oldest_killed[b]}} & age_free[b]);
       kill_tail         = kill_tail | ({CQ_IDX_W{oldest_killed[b]}} & age_tail[b]);
       kill_window_valid = kill_window_valid | ({4{oldest_killed[b]}} & age_window_valid[b]);
+      kill_first        = kill_first | ({CQ_IDX_W{oldest_killed[b]}} & first_q[b]);
+      kill_age          = kill_age | ({CQ_IDX_W{oldest_killed[b]}} & age[b]);
     end
 
     // An open bit whose first entry lies in the removed range has no
@@ -294,6 +302,12 @@ module viq_commit_queue
   end
 
   assign kill_any = |killed_bits;
+
+  // Allocation position. Lanes taken at a kill edge lie outside the kill
+  // mask and start at the stepped-back tail, the oldest killed entry, with
+  // that entry's distance from the head as the kept occupancy.
+  assign alloc_base = kill_any ? kill_first : tail_q;
+  assign alloc_pos  = kill_any ? COUNT_W'(kill_age) : count_q;
 
   // ------------------------------------------------------------------------
   // Retire decision
@@ -358,9 +372,9 @@ module viq_commit_queue
   // Entry flags
   // ------------------------------------------------------------------------
 
-  // Lane 1 is written at tail + 1, so dispatch must present the lanes
-  // compacted, lane 0 first.
-  assign tail_onehot = decode(tail_q);
+  // Lane 1 is written at the allocation position + 1, so dispatch must
+  // present the lanes compacted, lane 0 first.
+  assign tail_onehot = decode(alloc_base);
 
   assign alloc_at0 = tail_onehot & {CQ_DEPTH{alloc_valid[0]}};
   assign alloc_at1 = {tail_onehot[CQ_DEPTH-2:0], tail_onehot[CQ_DEPTH-1]} & {CQ_DEPTH{alloc_valid[1]}};
@@ -422,11 +436,11 @@ module viq_commit_queue
       window_done[k] = window_done_q[k] | window_hit[k];
       window_exc[k]  = window_exc_q[k] | window_hit_exc[k];
       window_kind[k] = window_kind_q[k];
-      if (alloc_valid[0] && (count_q == COUNT_W'(k))) begin
+      if (alloc_valid[0] && (alloc_pos == COUNT_W'(k))) begin
         window_done[k] = alloc_done[0];
         window_exc[k]  = alloc_exc[0];
         window_kind[k] = alloc_kind[0];
-      end else if (alloc_valid[1] && (count_q + 1'b1 == COUNT_W'(k))) begin
+      end else if (alloc_valid[1] && (alloc_pos + 1'b1 == COUNT_W'(k))) begin
         window_done[k] = alloc_done[1];
         window_exc[k]  = alloc_exc[1];
         window_kind[k] = alloc_kind[1];
@@ -469,9 +483,9 @@ module viq_commit_queue
       end else begin
         open_next[b] = carry0[b] | carry1[b];
         if (carry0[b]) begin
-          first_next[b] = tail_q;
+          first_next[b] = alloc_base;
         end else begin
-          first_next[b] = tail_q + 1'b1;
+          first_next[b] = alloc_base + 1'b1;
         end
       end
     end
@@ -548,31 +562,31 @@ module viq_commit_queue
     assign kind_q[g*GROUP +: GROUP] = kind_r;
   end
 
-  assign tail       = tail_q;
+  assign tail       = alloc_base;
   assign free_count = free_q;
 
   // ------------------------------------------------------------------------
   // Word macros, even and odd entries
   // ------------------------------------------------------------------------
 
-  // Two allocations at tail and tail + 1 always fall in different macros.
+  // Two allocations at base and base + 1 always fall in different macros.
   always_comb begin
-    if (tail_q[0]) begin
+    if (alloc_base[0]) begin
       wen_even   = alloc_valid[1];
-      waddr_even = tail_q[CQ_IDX_W-1:1] + 1'b1;
+      waddr_even = alloc_base[CQ_IDX_W-1:1] + 1'b1;
       wdata_even = alloc_word[1];
       wen_odd    = alloc_valid[0];
       wdata_odd  = alloc_word[0];
     end else begin
       wen_even   = alloc_valid[0];
-      waddr_even = tail_q[CQ_IDX_W-1:1];
+      waddr_even = alloc_base[CQ_IDX_W-1:1];
       wdata_even = alloc_word[0];
       wen_odd    = alloc_valid[1];
       wdata_odd  = alloc_word[1];
     end
   end
 
-  assign waddr_odd = tail_q[CQ_IDX_W-1:1];
+  assign waddr_odd = alloc_base[CQ_IDX_W-1:1];
 
   // The next head pair is read a cycle ahead. Its rows and their compare
   // with the write rows are formed for each retire count in parallel, so

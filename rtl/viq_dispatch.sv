@@ -9,6 +9,7 @@ module viq_dispatch
 ) (
   input  logic                                      clk,
   input  logic                                      rst,
+  input  logic                                      rst_n,
 
   // Dispatch pins, lane 0 in index 0
   input  logic [1:0]                                disp_valid,
@@ -184,8 +185,10 @@ module viq_dispatch
   assign slots_ok = CREDIT_W'(slots_free) >= CREDIT_W'(uop_count) + CREDIT_W'(ready_twice) + CREDIT_W'(2);
   assign cq_ok    = CREDIT_W'(cq_free_count) >= CREDIT_W'(lane_count) + CREDIT_W'(ready_twice) + CREDIT_W'(2);
 
+  // The reset pin clears the credit at the edge that samples it low, one
+  // edge ahead of the internal reset, so no lane is taken in that cycle.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || !rst_n) begin
       disp_ready <= 1'b0;
     end else begin
       disp_ready <= slots_ok & cq_ok;
