@@ -255,8 +255,9 @@ link from cycle k + 1 on.
 A vector unit applies each kill, resolve and flush of link cycle k to
 every micro-op that it holds, with the block's timing, and sends no
 completion for a removed micro-op from cycle k + 1 on. A completion in
-cycle k for a micro-op removed in cycle k is ignored (see 3.6), so a
-commit-queue index can be reused at once.
+cycle k for a micro-op removed in cycle k leaves the commit queue
+unchanged, and its vd still acts as in 3.5 (see 3.6), so a commit-queue
+index can be reused at once.
 
 A branch bit that is killed or resolved in link cycle k may be used again
 by a micro-op sent in cycle k + 1 at the earliest.
@@ -272,9 +273,9 @@ being allocated in the same cycle.
 
 A flush removes every micro-op in the block, empties the commit queue
 (the tail steps back to the head), clears the vector busy table and ends
-the exception stop of 3.6. It acts like a kill of every micro-op,
-including those in the dispatch pin registers and the issue register
-timing as above.
+the exception stop of 3.6. It acts like a kill of every micro-op and
+configuration packet, including those in the dispatch pin registers, and
+with the issue register timing as above.
 
 A flush leaves the writeback pin registers and the previous cycle's
 writebacks as they are, since they hold real scalar values that a
@@ -310,8 +311,10 @@ port in cycle w + 5. A micro-op is issued exactly once.
 A completion on link cycle c sets the done flag, and the exception flag
 from ``vc_cN_exc``, of entry ``vc_cN_cq_idx`` at the end of c + 1. A
 completion for an entry that is not allocated, or that is removed at the
-same edge, is ignored. An allocation at the same edge as a completion of
-its index takes the entry, and the completion is ignored. Two completions
+same edge, leaves the commit queue unchanged, and its vd still acts as in
+3.5. An allocation at the same edge as a completion of its index takes
+the entry; the completion leaves the commit queue unchanged, and its vd
+still acts as in 3.5. Two completions
 of one index in one cycle both act, and the exception flag is set if
 either carries it. An exception flag, once set, stays set until the entry
 retires. Configuration packets are done at allocation.
@@ -319,9 +322,11 @@ retires. Configuration packets are done at allocation.
 Up to two done entries retire a cycle from the head, in order, one on
 each commit-status lane. An entry retires only when its branch mask is
 empty, that is when every branch that it was sent under has resolved, so
-a micro-op is never reported and then killed. An entry retires at the
-earliest one cycle after it is done, and an entry that a flush removes at
-an edge does not retire at that edge. Once an entry with its exception
+a micro-op is never reported and then killed. An entry whose last open
+branch is resolved on link cycle k retires at the end of k + 2 at the
+earliest. An entry retires at the earliest one cycle after it is done,
+and an entry that a flush removes at an edge does not retire at that
+edge. Once an entry with its exception
 flag retires, nothing more retires until a flush, so lane 1 stays empty
 when lane 0 carries an exception.
 
@@ -393,8 +398,9 @@ frees the block.
 
 A configuration packet with a non-empty branch mask is not applied. It
 takes a commit-queue entry with an empty mask and retires with its
-exception flag set and a zero word, unless a kill of its mask is
-registered in its allocation cycle, which removes it like any lane.
+exception flag set and a zero word, unless a kill removes it: one of its
+mask registered in its allocation cycle, or a later kill whose step-back
+reaches its entry.
 
 3.8 Protocol errors
 -------------------
@@ -405,7 +411,8 @@ of the scalar core cannot leave it in an unknown state.
 * Two micro-ops naming one bank in one cycle: lane 0 is taken and lane 1 is
   discarded. Lane 1 takes no entry, never issues and never retires.
 * A configuration packet with a non-empty branch mask: see 3.7.
-* A completion for an entry that is not allocated: ignored.
+* A completion for an entry that is not allocated: it leaves the commit
+  queue unchanged, and its vd still acts as in 3.5.
 
 3.9 Reset
 ---------

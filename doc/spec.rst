@@ -265,8 +265,8 @@ A completion on link cycle c sets the done and exception flags of its entry
 at the end of c + 1, and the entry can retire at the end of c + 2. Up to two
 done entries retire a cycle from the head, with the head pair's words read
 a cycle ahead. An allocation at the same edge as a completion of its index
-takes the entry, and the completion is ignored. Nothing retires after an
-entry with its exception flag until a flush.
+takes the entry, and the completion leaves the queue unchanged. Nothing
+retires after an entry with its exception flag until a flush.
 
 4. Fixed latencies
 ==================
