@@ -228,7 +228,8 @@ Corners                  SS 0.63 V 100 C, TT 0.7 V 25 C, FF 0.77 V 0 C,
                          ``scan_en`` at 0
 Setup and hold           At every input against ``clk``, with the block's
                          derates (0.95 and 1.05 on cells and wires, 0.90
-                         and 1.10 on the register files). Early times are
+                         and 1.10 on the register files' arcs, 1.10 on
+                         their setup and hold checks). Early times are
                          the groups with an ``sdf_cond``.
 Clock to output          Nominal, so the chip's own derates apply
 Clock uncertainty        Left out. The chip adds its own (the block uses
