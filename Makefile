@@ -57,7 +57,6 @@ HASH_TEXT_synth += period $(CORE_PERIOD_PS)
 -include model/model.mk
 -include signoff.mk
 -include handoff.mk
--include flow/trial.mk
 include tests/override.mk
 
 # Products of the layout flow, unless flow/flow.mk names others
@@ -89,7 +88,7 @@ ci-signoff-1ghz: $(SIGNOFF_VIEWS)
 ci-signoff: $(SIGNOFF_VIEWS)
 	signoff run $(SIGNOFF) --only lock,design -j $(THREADS) --out build/signoff/ci_viq
 
-ci: ci-signoff-1ghz ci-signoff equiv-rtl test-equiv-rtl equiv-metal-id test-equiv-metal-id place equiv early \
+ci: ci-signoff-1ghz ci-signoff place equiv early \
     check-floorplan test-check-floorplan check-sources test-check-sources test-spare-reach \
     test-hold-buffers test-full-bank test-unit-bank test-unit-cq test-stall test-override-mutants
 

@@ -2,6 +2,10 @@
 # metal_trial.tcl : metal-only trial on the final layout
 # ==========================================================================
 
+# Release 1.5's metal-only trial, kept outside the build and CI: the
+# Makefile does not include it. It runs at commit 16f74ee, on release
+# 1.5's layout.
+
 source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $thread_count
 

@@ -2,6 +2,10 @@
 # trial.mk : metal-only trial on the final layout
 # ==========================================================================
 
+# Release 1.5's metal-only trial, kept outside the build and CI: the
+# Makefile does not include it. It runs at commit 16f74ee, on release
+# 1.5's layout.
+
 TRIAL_DIR     = build/trial
 TRIAL_PNR_DIR = $(TRIAL_DIR)/pnr
 TRIAL_START   = $(PNR_DIR)/final.odb

@@ -2,6 +2,10 @@
 # viq_trial.toml : sign-off configuration of the metal-only trial
 # ==========================================================================
 
+# Release 1.5's metal-only trial, kept outside the build and CI: the
+# Makefile does not include it. It runs at commit 16f74ee, on release
+# 1.5's layout.
+
 include = "signoff/viq_1ghz.limits.toml"
 name    = "viq_trial"
 design  = "design_1ghz.json"

@@ -2,6 +2,10 @@
 // metal_id_tb.sv : ID register read on a routed netlist
 // ==========================================================================
 
+// Release 1.5's metal-only trial, kept outside the build and CI: the
+// Makefile does not include it. It runs at commit 16f74ee, on release
+// 1.5's layout.
+
 `timescale 1ns/1ps
 
 module metal_id_tb;
