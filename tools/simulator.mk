@@ -25,12 +25,3 @@ sim-runs:
 .PRECIOUS: $(SIM_BENCH_DIR)/%.log
 
 .PHONY: sim-runs
-
-# --------------------------------------------------------------------------
-# ID read of the metal-only trial
-# --------------------------------------------------------------------------
-
-# A routed netlist with the kit's cell models, four-state, with specify
-# paths and timing checks off. Netlist and expected ID follow.
-TRIAL_SIM = poppy sim -nospecify --top metal_id_tb --seed 1 --threads $(THREADS) \
-            --build-threads $(THREADS) --cache $(TRIAL_SIM_DIR)/cache

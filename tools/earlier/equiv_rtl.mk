@@ -2,6 +2,10 @@
 # equiv_rtl.mk : equivalence of the RTL with earlier commits
 # ==========================================================================
 
+# Outside the build: the Makefile does not include this file. It runs at
+# commit 16f74ee, as tools/equiv_rtl.mk there, where the RTL is release
+# 1.5's.
+
 # The reference is read as written, in word-level cells. The RTL under test
 # is only parsed and turned into generic gates, so nothing of synthesis
 # stands between the two texts. Both start from one tick of reset and
