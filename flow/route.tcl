@@ -39,7 +39,7 @@ timing_summary [file join $reports global_route_before_repair.rpt]
 
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 
 global_route -start_incremental
 
