@@ -3,7 +3,7 @@
 # ==========================================================================
 
 # Hand-off copy of viq_func.sdc at a core clock period of 1111 ps
-# for the routed layout (commit cd46c3bbb58e),
+# for the routed layout (commit f75c2d6a9a3c),
 # written by scripts/handoff_sdc.tcl. The reference register of the port
 # budgets, the propagated clock and the mode are resolved, so the file
 # needs no helper.
@@ -29,9 +29,12 @@ set_propagated_clock [all_clocks]
 set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late  1.05 -cell_delay -net_delay
 
-# The register files have a typical view only, so their arcs take 10%.
+# The register files have a typical view only, so their arcs take 10%,
+# and their setup and hold checks grow by 10% at every corner.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_*]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_*]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeregfile_*]
+set_timing_derate -late  1.10 -cell_check [get_lib_cells */fakeregfile_*]
 
 # --------------------------------------------------------------------------
 # Port drivers and loads
@@ -50,7 +53,7 @@ set_case_analysis 0 [get_ports scan_en]
 # Port budgets against the mean clock arrival
 # --------------------------------------------------------------------------
 
-set outside [list -clock core_clk -reference_pin [get_pins {u_bank0.g_entry[9].src_tag_r[6]$_DFFE_PP_/CLK}]]
+set outside [list -clock core_clk -reference_pin [get_pins {u_bank0.r_scalar_q[29]$_DFF_P_/CLK}]]
 
 # Dispatch link
 set_input_delay  {*}$outside -max 500 [get_ports disp_l*]
