@@ -630,9 +630,13 @@ same way. They are listed below with the runs that cover them.
        level. The proof of the whole block gave no answer and is listed
        as open.
      - ``make equiv-rtl`` (exit 0) and ``make test-equiv-rtl`` (a
-       difference on a copy with one compare changed), both in CI. The
-       full testbench and deep seeds 1 to 40 before layout, and the
-       commit queue's unit test (``make test-unit-cq``, in CI).
+       difference on a copy with one compare changed), in CI up to
+       commit 16f74ee, where the RTL is release 1.5's. The kill-edge
+       allocation changes the commit queue's function after it, so the
+       proof runs at that commit (``tools/earlier/equiv_rtl.mk``). The
+       full testbench, whose ``directed_b`` run sends lanes at a kill
+       edge, and deep seeds 1 to 40 before layout, and the commit
+       queue's unit test (``make test-unit-cq``, in CI).
    * - R45
      - The baseline was timed without ECO 1's gates, and their override
        path, about −62 ps at 1.0 GHz, is in no class.

@@ -763,12 +763,13 @@ spread grew by 6.5 ps and stays within 50 ps, the limit at 1.0 GHz.
 16.1 Metal-only changes
 -----------------------
 
-A later fix or revision of the block is made on release 1.5's final
-routed database and changes only the metal and via layers. Each spare
-group (``spare_cCrR_*``) holds two scan flops, two inverters, two NAND2,
-two NOR2, an AOI22, an OAI22, an OA21, an XOR2, a BUFx4 and a pair of tie
-cells, and every logic cell lies within 30 um of a spare of each kind
-(``make spare-reach``). A change is made as follows.
+A later fix or revision of the block is made on the final routed
+database of the release that it changes, from release 1.5 on, and changes
+only the metal and via layers. Each spare group (``spare_cCrR_*``) holds
+two scan flops, two inverters, two NAND2, two NOR2, an AOI22, an OAI22,
+an OA21, an XOR2, a BUFx4 and a pair of tie cells, and every logic cell
+lies within 30 um of a spare of each kind (``make spare-reach``). A
+change is made as follows.
 
 1. Pick the spares from ``views/viq_spares.csv``, nearest the logic that
    changes. A spare gate's inputs leave its group's tie-low net
@@ -782,12 +783,70 @@ cells, and every logic cell lies within 30 um of a spare of each kind
    ``flow/metal_trial.tcl`` does, with no cell added, moved, resized or
    removed and the fill left as it is.
 4. Check the result with sign-off's frozen check, keeping
-   ``base_layers``, ``pins`` and ``outline`` against release 1.5's final
+   ``base_layers``, ``pins`` and ``outline`` against that release's final
    layout, with goals of no cell added, moved, resized or removed, and
    with its routing and physical checks (``signoff/viq_trial.toml``).
    Time it at both grades, and run the testbench on its netlist.
 
-The trial of this procedure, made before release and not released,
+The trial of this procedure, made on release 1.5 and not released,
 moves ID bit 9 to its tie-high cell and puts two spare inverters in
 series into the D net of a register near their group
-(``runs/metal_trial.rst``, ``make metal-trial``).
+(``runs/metal_trial.rst``; ``make metal-trial`` at commit 16f74ee).
+
+17. Changes from release 1.5
+============================
+
+Release 1.6 has new base layers: release 1.5's outline, pins, pin order,
+bumps, grid, spare groups and metal ID row, with two faults of the logic
+mended and the register files' check derate in the constraints. What the
+chip sees of the change is listed below.
+
+=====================  ==================================================
+Item                   Change from release 1.5 (commit ae06d55)
+=====================  ==================================================
+Function               A lane outside the kill mask sent in the cycle of
+                       a kill is allocated from the stepped-back tail
+                       (Pearlwort-VIQ interface, section 3.4), and
+                       ``disp_ready`` falls at the edge that samples
+                       ``rst_n`` low (section 3.9). ID still reads
+                       ``64'h5649_5131_0000_0118``, so the chip cannot
+                       tell release 1.6 from release 1.5 by ID.
+Outline, pins, bumps   Unchanged. ``views/viq.lef`` equals release 1.4's
+                       abstract apart from its layout stamp (``make
+                       compare-lef``).
+Timing models          New, ``views/viq_*.lib``, from the new layout. No
+                       input port's worst path ends on a register file,
+                       so the check derate moves none of their figures.
+Constraints            ``views/viq_func.sdc``, ``viq_func_1ghz.sdc`` and
+                       ``viq_shift.sdc`` add ``-cell_check`` derates of
+                       1.10 on the register files.
+GDS and netlist        New. The spare and metal ID cells keep their
+                       places, and ``views/viq_spares.csv`` is unchanged.
+=====================  ==================================================
+
+The chip must be timed again with the new models at its grade. The
+figures that the chip's budgets take change as below, from the sign-off
+runs of the clean build ``clean18`` (``runs/release_1_6.rst`` gives the
+rest).
+
+===============================  =================  =================
+Figure                           900 MHz            1.0 GHz
+===============================  =================  =================
+Power at the workload, TT        38.87 mW (38.50)   43.19 mW (42.78)
+Leakage                          0.145 mW (0.147)   0.145 mW (0.147)
+Static drop, VDD                 9.72 mV, 1.39%     10.8 mV, 1.54%
+Static drop, VSS                 8.03 mV, 1.15%     8.92 mV, 1.27%
+Clock insertion at SS            303.1 ps (299.1)   303.1 ps (299.1)
+Port registers from the mean     14.6 ps (24.9)     14.6 ps (24.9)
+===============================  =================  =================
+
+Release 1.5's figures are in parentheses. A chip that ran release 1.5
+must not send a lane in the cycle of a kill while stored entries fall
+under it, nor a transfer in the cycle after ``rst_n`` is first sampled
+low: release 1.5 loses such a lane's commit-queue order and stops
+retiring, or takes the transfer and drops it. Release 1.6 accepts both
+as the interface states.
+
+Metal-only changes to release 1.6 are made on its final routed database
+as section 16.1 describes. The scripts of the trial there work on release
+1.5's layout and run at commit 16f74ee.

@@ -457,3 +457,84 @@ register files, in um2. A dash marks a figure that the run does not give.
      - 0
      - 10,114 (all cells)
      - ``signoff.rst``
+   * - Locked testbench on release 1.5's RTL: reset, directed_b, directed_d fail (Verilator)
+     - RTL
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``release_1_6.rst``
+   * - ci_1ghz: release 1.6 RTL, lock, design, bench, coverage and mutants at 1.0 GHz
+     - RTL
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``release_1_6.rst``
+   * - Synthesis of release 1.6's RTL against release 1.5's, same script
+     - synthesis
+     - -171.1
+     - -15,829.6
+     - -
+     - -
+     - -
+     - 9,270.5 (synthesized)
+     - ``release_1_6.rst``
+   * - l16a: first layout of release 1.6, 57.3% routed against 57% (failed)
+     - routed
+     - +42.1 (sign-off, 1.0 GHz)
+     - 0
+     - +9.6 (sign-off)
+     - 0
+     - 0
+     - 10,177 (all cells)
+     - ``release_1_6.rst``
+   * - l16b: hold repair with the kit's hold buffer, 57.4% routed (dropped)
+     - routed
+     - +20.2 (flow)
+     - 0
+     - +9.5 (flow)
+     - 0
+     - 0
+     - 10,189 (all cells)
+     - ``release_1_6.rst``
+   * - l16c: power recovery after the repair on global routes (dropped at global route)
+     - global route
+     - +10.7 (flow)
+     - 0
+     - +9.3 (flow)
+     - 0
+     - -
+     - 10,208 (all cells, on global routes)
+     - ``release_1_6.rst``
+   * - l16d: hold repair on global routes pads only missed ends, 56.98% routed (kept)
+     - routed
+     - +18.4 (flow)
+     - 0
+     - +8.2 (flow)
+     - 0
+     - 0
+     - 10,114 (all cells)
+     - ``release_1_6.rst``
+   * - rec16_1ghz: release 1.6 layout at 1.0 GHz, full sign-off with ``--record``
+     - sign-off
+     - +42.1
+     - 0
+     - +5.8
+     - -
+     - 0
+     - 10,114 (all cells)
+     - ``release_1_6.rst``, ``signoff.rst``
+   * - rec16_900: the same layout at 900 MHz, full sign-off with ``--record``
+     - sign-off
+     - REC900
+     - 0
+     - +5.8
+     - -
+     - 0
+     - 10,114 (all cells)
+     - ``release_1_6.rst``, ``signoff.rst``

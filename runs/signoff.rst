@@ -676,3 +676,30 @@ hand-off manifest names both runs.
 Release 1.5 is commit ae06d55. Its figures equal those of runs
 ``rec15_900`` and ``rec15_1ghz`` (section 18) in every field of
 ``signoff.csv``.
+
+20. Release 1.6, runs rec16_1ghz and rec16_900
+==============================================
+
+Release 1.6 keeps the two configurations of release 1.5 on one layout,
+now the final layout of commit f75c2d6 with the kill-edge allocation,
+the reset-edge clear of ``disp_ready`` and the register files' check
+derate, and its views. Run ``rec16_1ghz`` and then ``rec16_900``, both
+with ``--record`` and ``-j 12``, passed 29 checks each, with frozen,
+antenna, levels, faults and record not applicable, and wrote 18 figures
+of each level into ``signoff.csv`` in place of release 1.5's.
+
+=========================  ===============  ===============
+Figure                     ``rec16_900``    ``rec16_1ghz``
+=========================  ===============  ===============
+``power_mw``               38.8715          43.1937
+``period_ns``              1.111            1
+``setup_slack_ns``         0.153104         0.042103
+``hold_slack_ns``          0.005832         0.005832
+``cell_area_um2``          10113.9          10113.9
+``synth_cells``            57678            57678
+``bench_uops_per_kcycle``  1999             1999
+=========================  ===============  ===============
+
+The rtl check of both passed with a note that one of 32,506 compare
+points, ``u_dispatch.disp_ready``, rests on 20,000 random cycles rather
+than a proof. ``release_1_6.rst`` sets both grades beside release 1.5.
