@@ -531,10 +531,19 @@ register files, in um2. A dash marks a figure that the run does not give.
      - ``release_1_6.rst``, ``signoff.rst``
    * - rec16_900: the same layout at 900 MHz, full sign-off with ``--record``
      - sign-off
-     - REC900
+     - +153.1
      - 0
      - +5.8
      - -
      - 0
      - 10,114 (all cells)
      - ``release_1_6.rst``, ``signoff.rst``
+   * - clean18: clean ``make signoff SIGNOFF_FLAGS=--release`` of 06412e6, release 1.6
+     - sign-off
+     - +42.1 (1.0 GHz), +153.1 (900)
+     - 0
+     - +5.8
+     - -
+     - 0
+     - 10,114 (all cells)
+     - ``signoff.rst``

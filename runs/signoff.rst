@@ -703,3 +703,57 @@ Figure                     ``rec16_900``    ``rec16_1ghz``
 The rtl check of both passed with a note that one of 32,506 compare
 points, ``u_dispatch.disp_ready``, rests on 20,000 random cycles rather
 than a proof. ``release_1_6.rst`` sets both grades beside release 1.5.
+
+21. Release 1.6, clean make signoff of 06412e6, run clean18
+===========================================================
+
+``make signoff SIGNOFF_FLAGS=--release`` was run from a fresh clone of
+commit 06412e6, with ``build/`` a link to an empty folder and HOME an
+empty temporary folder. The synthesized netlist, the placed and final
+DEF, the final netlist and the LEF, Liberty, SDC and spare-table views
+came out byte for byte equal to the working build's, and the GDS equal
+but for its date records (BGNLIB and BGNSTR). Both sign-off runs passed
+with ``--release``, and every project script and the fault case of each
+passed; the FAIL lines of the log belong to the fault cases.
+
+.. code-block:: text
+
+   SIGNOFF PASS viq: 30 passed; not applicable: frozen, antenna, levels, faults
+   sign-off run of viq took 1542 s
+   SIGNOFF PASS viq_1ghz: 30 passed; not applicable: frozen, antenna, levels, faults
+   sign-off run of viq_1ghz took 1554 s
+   FLOORPLAN CHECK PASS
+   SOURCES CHECK PASS
+   SCAN CHECK PASS
+   XPROP PASS
+   CLOCK REPORT PASS (slow)
+   CLOCK REPORT PASS (typical)
+   CLOCK REPORT PASS (fast)
+   VT SHARE PASS: SLVT 8.9% of 69738 cells, limit 25%
+   UTILIZATION PASS: routed 57.0%, target 54%, at most 57%
+   HANDOFF CHECKS PASS
+   LEF COMPARE PASS: build/handoff/lef/viq.lef equals release 1.4's abstract apart from the layout stamp
+   HOLD BUFFERS PASS: 3205 hold buffers, at most 3883
+   SPARE REACH PASS: every cell within 30.0 um of each of 11 spare kinds, worst 27.16 um (aoi22)
+   SIGN-OFF SCRIPTS PASS
+   make signoff exit 0, wall 3840 s
+
+The utilization script prints the routed figure to one decimal; the
+layout's cells stand 3.3 um2 under the 57% rule (56.98%). Both reports
+give ``release`` true, with nothing left out or pending, and their lock,
+record and rebuilt checks passed. The hand-off manifest names both runs.
+
+.. code-block:: text
+
+   900mhz      build/signoff/viq
+               SIGNOFF PASS viq: 30 passed; not applicable: antenna, faults,
+               frozen, levels
+               power 38.87 mW, worst drop 9.72 mV (1.39%)
+   1ghz        build/signoff/viq_1ghz
+               SIGNOFF PASS viq_1ghz: 30 passed; not applicable: antenna,
+               faults, frozen, levels
+               power 43.19 mW, worst drop 10.8 mV (1.54%)
+
+Release 1.6 is commit 06412e6. Its figures equal those of runs
+``rec16_900`` and ``rec16_1ghz`` (section 20) in every field of
+``signoff.csv``.
