@@ -262,10 +262,10 @@ Ports                           Behaviour
 Outputs other than              Cleared (low) at every edge from one edge
 ``scan_out``                    after the first low sample up to and
                                 including E1
-``disp_ready``                  Low from one edge after the first low
-                                sample, and still low in the cycle after
-                                E1. The first transfer can come in the
-                                cycle after edge E1 + 1.
+``disp_ready``                  Low from the edge that samples ``rst_n``
+                                low, and still low in the cycle after E1.
+                                The first transfer can come in the cycle
+                                after edge E1 + 1.
 ``disp_l*``                     Ignored up to the cycle that ends at E1
 ``wb_*``, ``cancel_*``,         Ignored up to the cycle that ends at E1,
 ``vc_*``                        and taken from the cycle after E1
